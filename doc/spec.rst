@@ -1,0 +1,520 @@
+.. ==========================================================================
+.. spec.rst  Winterset-BSD block specification
+.. ==========================================================================
+
+=====================================
+Winterset-BSD burst detector, block
+=====================================
+
+1. Description
+==============
+
+Winterset-BSD finds and demodulates AIS GMSK bursts in channelized sample
+segments. It is one flat IHP SG13G2 hard macro clocked by ``core_clk`` at
+125 MHz, with a register port on the asynchronous ``host_clk`` at 50 MHz.
+Samples enter at one per cycle, a differential correlator searches them for
+the training sequence and start flag over 32 Doppler hypotheses, and a pool
+of contexts rotates the detected bursts through ``LANES`` detector lanes one
+symbol at a time. Every detected burst that runs to its last symbol leaves
+one record on the result stream. Results are bit-exact to the reference
+model in ``model/``.
+
+The block contains 11 single-port SRAMs: eight 512x64 sample buffers, one
+256x64 candidate queue and two 512x32 result buffers.
+
+The sizing parameter ``LANES`` sets the number of lanes (planned 2, range
+1 to 3). The block has ``NCTX = 10 * LANES`` context entries and
+``LANES + 1`` read and write ports on the context register file.
+
+2. Ports
+========
+
+All ports are listed below. Budgets are given against the mean clock
+arrival at the registers.
+
+==============  =====  ======  ==========  ========================================
+Port            Dir    Width   Clock       Function
+==============  =====  ======  ==========  ========================================
+core_clk        in     1                   core clock, 125 MHz, southwest corner
+core_rst_n      in     1       async       core reset, active low
+smp_valid       in     1       core_clk    sample valid
+smp_ready       out    1       core_clk    sample ready
+smp_data        in     16      core_clk    sample, I in [15:8], Q in [7:0]
+smp_tag         in     12      core_clk    stream tag of the sample
+res_valid       out    1       core_clk    result word valid
+res_ready       in     1       core_clk    result word ready
+res_data        out    32      core_clk    result word
+host_clk        in     1                   host clock, 50 MHz
+host_rst_n      in     1       async       host reset, active low
+reg_req         in     1       host_clk    register request
+reg_ack         out    1       host_clk    register acknowledge
+reg_write       in     1       host_clk    1 for a write
+reg_addr        in     8       host_clk    register index
+reg_wdata       in     32      host_clk    write data
+reg_rdata       out    32      host_clk    read data, valid with reg_ack
+reg_irq         out    1       host_clk    interrupt, active high level
+test_mode       in     1       static      scan test mode
+scan_en         in     1       both        scan shift enable
+scan_in         in     16      both        scan chain inputs
+scan_out        out    16      both        scan chain outputs
+==============  =====  ======  ==========  ========================================
+
+Both streams follow the valid/ready rule. A word moves in each cycle in which
+valid and ready are both high. Valid never waits for ready, and data is held
+while valid is high and ready is low. ``smp_ready`` and ``res_valid`` are
+register outputs.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The clocks are summarized below.
+
+==========  ========  =========  ==================  ========================
+Clock       ``func``  ``shift``  Uncertainty (h, s)  Domain
+==========  ========  =========  ==================  ========================
+core_clk    8.0 ns    40.0 ns    0.05 ns, 0.24 ns    every unit but host_regs
+host_clk    20.0 ns   40.0 ns    0.6 ns, 0.6 ns      host_regs
+==========  ========  =========  ==================  ========================
+
+The two clocks are asynchronous. Every crossing goes through a ``sync_cell``
+wrapper (two flip-flops) and is bounded in the constraints by
+``set_max_delay -ignore_clock_latency 8.0``.
+
+3.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each is also passed into the other domain
+through a second synchronizer with asynchronous assertion, so that either
+reset clears both ends of every crossing.
+
+The minimum length of each reset is 4 host_clk periods (80 ns). This covers
+the two synchronizer stages of each domain and the slower clock.
+
+A core reset alone clears every core register, the result stream, the
+sample stream and the core copy of the configuration. SRAM contents are not
+cleared and are never read before they are written again. While the core is
+in reset, ``smp_ready`` and ``res_valid`` are low. The host registers keep
+their values. A register access to a core-owned register (status and
+counters, section 7) is acknowledged only once the core has left reset.
+After the core reset ends, the host side sends the whole configuration
+again, and the core starts only when that transfer has completed.
+
+A host reset alone returns every host register to its default and clears
+the host end of every crossing. The core keeps its current copy of the
+configuration and keeps running until the default configuration has been
+sent, after the host reset ends. ``reg_ack`` is low during a host reset.
+
+3.3 Modes
+---------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode
+both are high, both clocks run at 25 MHz, and ``test_mode`` holds both reset
+synchronizers inactive. Full scan uses 16 chains. Chains 0 to 14 are on
+``core_clk`` and chain 15 is on ``host_clk``. The scan ports are declared in
+the RTL with ``scan_out`` tied low. The flow replaces the flip-flops with
+scan flip-flops and stitches the chains after the first global placement.
+
+Every clock gate is a ``clock_gate`` wrapper on ``sg13g2_slgcp_1`` whose
+test enable is driven by ``scan_en``.
+
+4. Data flow
+============
+
+4.1 Segments
+------------
+
+A segment is 4,096 samples of one channel, with sample index ``n`` from 0.
+A new segment begins with the first sample after reset, after 4,096 samples,
+or with a sample whose ``smp_tag`` differs from the previous sample's. The
+last case ends the previous segment early and is counted. The upstream sends
+overlapping segments of a channel as separate segments, each advancing 3,072
+samples on the last, so the block itself stores no overlap.
+
+4.2 Segment writer and sample buffers
+-------------------------------------
+
+Four consecutive samples form one 64-bit word, sample ``p`` of the word in
+bits ``[16p+15:16p]``. A segment has 1,024 words. The block holds four
+segment slots. Word ``w`` of slot ``z`` is stored in bank ``w mod 8`` at row
+``z * 128 + w / 8``.
+
+The writer publishes for each slot the number of words written (0 to 1,024),
+an ``ended`` flag, the segment's tag and a 3-bit segment sequence number.
+When a segment ends early, its last partial word is written padded with
+zero samples and the slot is marked ended. A slot is also marked ended after
+its 1,024th word.
+
+A slot is busy from its first sample until it is released. A slot is released
+when the correlator has finished its segment and no candidate of that slot
+is queued or open. The writer takes the free slot with the lowest index.
+``smp_ready`` is high when the current segment can take another sample or a
+free slot exists. A sample that starts a new segment by a tag change while
+no slot is free is held in a one-sample skid register, and ``smp_ready``
+falls in the next cycle.
+
+4.3 Sync correlator
+-------------------
+
+The correlator sees every accepted sample. Its history is zero at the start
+of each segment. With ``x[n] = I[n] + jQ[n]`` and ``x[n] = 0`` for ``n < 0``:
+
+* Differential product, 10-bit signed parts, arithmetic shift:
+  ``d[n] = (x[n] * conj(x[n-4])) >>> 7``.
+* Correlation over the 31 reference increments of the training sequence and
+  start flag, with ``a_k`` the NRZI level of symbol ``k`` (table 4.3):
+  ``M[n] = sum(k=1..31) (-j a_k) d[n - 4 (31 - k)]``, so
+  ``M_re = sum a_k d_im`` and ``M_im = -sum a_k d_re``.
+* Projection on hypothesis ``m`` (0 to 31), with 8-bit constants
+  ``C_m = round(127 cos(2 pi m / 32))`` and ``S_m = round(127 sin(2 pi m / 32))``:
+  ``P_m[n] = (M_re C_m + M_im S_m) >>> 7``. ``P_(m+16) = -P_m``.
+* Best hypothesis ``m*`` and metric ``B[n] = P_m*[n]``, ties to the lowest m.
+* Flag projection ``F[n]``, the same projection of the partial sum over
+  ``k = 24..31``.
+* Noise floor ``A``, a 22-bit accumulator loaded with ``floor_init * 64`` at
+  segment start, and ``A <- A - (A >> 6) + max(B, 0)`` at every sample
+  after the peak test. The floor is ``A >> 6``.
+* A sample is a qualified peak when ``B * 8 > (A >> 6) * thresh`` and
+  ``F * 64 >= B * flag_share``. The flag test comes first, so a sidelobe that
+  is misaligned with the start flag neither becomes a candidate nor
+  suppresses one.
+
+Qualified peaks are thinned by class ``c = m* mod 16``. Classes ``c - 1``,
+``c`` and ``c + 1`` (mod 16) are related. The correlator holds one pending
+peak for each class. A new qualified peak is dropped when a pending peak of
+a related class within 64 samples has a metric that is larger or equal.
+Otherwise it becomes the pending peak of its class, and every pending peak
+of a related class within 64 samples with a smaller metric is cancelled. A
+pending peak is emitted as a candidate 64 samples after its own sample, and
+all pending peaks are emitted at the end of a segment. Its position
+``s = n - 127`` is the first sample of training symbol 0. A candidate is
+queued only if ``64 <= s < 3136``, so a burst in the one-slot overlap of
+two segments is found in exactly one of them.
+
+At most 64 candidates are queued per segment; further ones are counted and
+dropped. When the last pending peak of a segment has been emitted, the
+correlator reports the segment finished.
+
+The candidate record is 64 bits.
+
+=======  =====  ==================================================
+Bits     Name   Content
+=======  =====  ==================================================
+11:0     pos    ``s``
+16:12    hyp    ``m*``
+32:17    metric ``B``, 16-bit signed
+48:33    quad   quadrature projection ``(M_im C - M_re S) >>> 7``, 16-bit signed
+63:49    floor  ``A >> 6``, saturated to 15 bits
+=======  =====  ==================================================
+
+4.4 Candidate queue
+-------------------
+
+The 256x64 SRAM holds 64 entries for each slot, slot ``z`` at rows
+``z * 64`` to ``z * 64 + 63``. Candidates of a slot are opened in queue
+order, and slots in segment order.
+
+4.5 Burst scheduler
+-------------------
+
+The scheduler opens a context for each queued candidate when a context entry
+and a record slot are free, rotates the open contexts through the lanes, and
+closes them.
+
+Open. The entry's window is filled with words ``w0 - 1`` to ``w0 + 2``, with
+``w0 = (s - 2) >> 2`` and ``r = s - 4 w0`` (2 to 5). The initial context is
+then written through the last write port in cycle ``W``, and the context may
+be issued in cycle ``W + 1``.
+
+Issue. In every cycle each lane is given one eligible context, the one that
+was last issued longest ago, ties to the lowest entry. A context is eligible
+when it is open, not in a lane, its done flag is clear and its window holds
+the words of its next symbol. A context written back in cycle ``W`` is
+eligible for a read in cycle ``W + 1``. Contexts move freely between lanes.
+
+Loop. A context read in cycle ``R`` is written back in cycle ``R + 8``, so the
+loop from read to write-back takes 9 cycles. It is written back through the
+write port of the lane that read it.
+
+Prefetch. After each issue the window of the context advances by one word.
+The scheduler reads word ``w0 + k + 3`` for the next symbol ``k + 1`` from
+its bank. Banks are arbitrated each cycle with the writer first, then the
+prefetch that has waited longest. A prefetch of a word at or beyond the
+slot's written count is held while the slot has not ended. Words beyond the
+written count of an ended slot, and words before word 0, read as zero. A
+context whose window is not ready when it would be issued is skipped, and
+the bubble is counted.
+
+Close. A lane sets the done flag with a status (table 4.6). The scheduler
+then reads the context through the last read port, hands the header and
+status to the packer, and frees the entry once no prefetch of it is in
+flight. A done context is never issued again, because the scheduler sees the
+done flag in the cycle of its write-back.
+
+4.6 Detector lane
+-----------------
+
+A lane processes one symbol of one context a cycle, in a 9-stage pipeline.
+Issue ``i`` (0 to 227) of a context processes symbol ``i`` and gives the
+decision of symbol ``j = i - 4`` for ``i >= 4``. The arithmetic of one
+issue is fixed bit by bit by the reference model (``model/``, function
+``lane_issue``); its steps are:
+
+1. Window align. The sampling point is ``c = r + (delta >>> 8)`` and the
+   filter phase ``f = delta[7:5]``. Tap ``t`` (-3 to 4) takes window sample
+   ``4 + c + t``.
+2. Derotation. Tap ``t`` is turned by ``-(phi + t (omega >>> 2))`` with a
+   64-entry 8-bit cosine and sine table, and rounded to 9 bits.
+3. Matched filter. The principal Laurent pulse, sampled in 8 polyphase
+   phases of 8 taps with 8-bit coefficients, gives ``y``, saturated to 10
+   bits.
+4. Branch metrics. ``bm[q] = Re(y e^(-j pi q / 2))`` for the four phase
+   states.
+5. Add-compare-select on the four-state trellis (state ``q`` is reached from
+   ``q - 1`` and ``q + 1``), with 14-bit path metrics compared modulo 2^14
+   and 4-bit register-exchange survivors.
+6. Decision. The hard bit is 1 when the direction of rotation of symbol
+   ``j`` equals that of symbol ``j - 1`` (NRZI). The 2-bit reliability is
+   the best state's metric margin over the opposite state, shifted.
+7. Loops. A decision-directed phase error drives the phase and Doppler NCO
+   (a second-order loop, with acquisition gains for the first 24 symbols).
+   A Mueller and Mueller error drives the timing offset ``delta``, held to
+   plus or minus two samples. A lock metric follows the in-phase amplitude.
+8. Completion. The done flag is set with status 1 after issue 227, with
+   status 2 after issue 35 if the decided start flag has more than
+   ``flag_max_err`` bit errors, and with status 3 when the lock metric is
+   below ``lock_min`` from issue ``lock_start`` on.
+
+The context entry is 160 bits.
+
+=========  ======  ==============================================
+Bits       Name    Content
+=========  ======  ==============================================
+15:0       phi     carrier phase, 2^-16 turn
+31:16      omega   Doppler, 2^-16 turn per symbol
+43:32      delta   timing offset, 2^-8 sample, signed
+99:44      pm      path metrics of states 0 to 3, 14 bits each
+115:100    path    survivors of states 0 to 3, 4 bits each
+122:116    yp_re   previous filter output, real, 7 bits
+129:123    yp_im   previous filter output, imaginary, 7 bits
+131:130    qp      previous best state
+132        dirp    direction of the last decided symbol
+140:133    issue   issue index ``i``
+151:141    lock    lock metric, 11 bits
+155:152    ferr    start-flag bit errors
+158:156    r       sample offset in the first word
+159        done    completion flag
+=========  ======  ==============================================
+
+At open, ``omega = hyp << 11``, ``delta`` is the model's initial offset,
+``r`` is set as in 4.5, and every other field is zero.
+
+The completion status values are listed below.
+
+======  ==================  ====================================
+Status  Cause               Record
+======  ==================  ====================================
+1       last symbol         sent
+2       start flag          discarded, freed without output
+3       loss of lock        discarded, freed without output
+======  ==================  ====================================
+
+4.7 Context register file
+-------------------------
+
+The register file holds ``NCTX`` entries of 160 bits in flip-flops, with
+``LANES + 1`` read and ``LANES + 1`` write ports. Read port ``p`` and write
+port ``p`` belong to lane ``p``; the last ports belong to the scheduler. A
+write presented in cycle ``W`` is held in a staging register and reaches the
+array at the end of cycle ``W + 1``. A read in cycle ``W + 1`` compares its
+entry with every staged write and takes the staged data on a match. Two
+writes to one entry in one cycle never occur; the scheduler never opens an
+entry that is in a lane.
+
+4.8 Result packer
+-----------------
+
+A record is 22 words of 32 bits, sent in this order: the header, 7 words of
+hard bits and 14 words of reliabilities. Hard bit ``j`` is bit ``j mod 32``
+of hard word ``j / 32``. Reliability ``j`` is bits ``[2 (j mod 16) + 1 :
+2 (j mod 16)]`` of reliability word ``j / 16``. The header is shown below.
+
+=======  ======  =============================================
+Bits     Name    Content
+=======  ======  =============================================
+11:0     pos     candidate position ``s``
+23:12    tag     segment tag
+31:24    dopp    final Doppler, ``omega[15:8]``
+=======  ======  =============================================
+
+The ring in the two 512x32 SRAMs holds 32 record slots of 32 words; slot
+``v`` is in SRAM ``v[0]`` at rows ``(v >> 1) * 32`` to ``(v >> 1) * 32 +
+31``. A slot is reserved at open, in opening order, and no context is opened
+while all slots are reserved. Records are drained in opening order; a
+discarded record is freed without output, and ``res_valid`` rises only for
+the header of a complete record. Ring writes take priority over the drain
+read.
+
+5. Throughput
+=============
+
+One context carries a burst for 228 issues at one issue every 10 cycles,
+about 2,300 cycles with open and close. ``NCTX = 20`` entries therefore
+carry ``20 * 4096 / 2300 = 35.6`` bursts per 4,096 cycles, 11% over the 32
+required. Sample bank demand is one write every four cycles and one read per
+issue, 2.25 accesses a cycle against 8 banks.
+
+The bench's sustained run prints ``FIGURE segment_cycles N``, the mean number
+of cycles between the first accepted samples of consecutive segments, and
+``FIGURE bursts_per_segment N``, the mean number per segment of distinct
+injected bursts whose record matches the model.
+
+Note that a differential detector cannot separate 32 equal-power GMSK bursts
+that overlap in one segment, because about nine overlap at any sample. The
+sustained run therefore measures throughput with bursts whose training
+sequence and start flag are 18 dB above the body of the bursts that overlap
+them. Isolated bursts at full amplitude are used for detection tests.
+
+6. Configuration
+================
+
+Configuration is owned by the host domain and copied into the core by a
+handshake transfer of the whole set. Fields and defaults are in section 7.
+
+7. Registers
+============
+
+``reg_addr`` is a word index. Reads of unlisted addresses return zero, and
+writes to them are ignored. All registers are listed below.
+
+====  ===========  ====  ==========  ==============================================
+Addr  Name         Type  Reset       Fields
+====  ===========  ====  ==========  ==============================================
+0x00  ID           RO    0x57530001  block identifier
+0x01  CTRL         RW    0x00000000  [0] enable
+0x02  CORR_CFG     RW    0x01000030  [7:0] thresh (1/8), [13:8] flag_share (1/64), [31:16] floor_init
+0x03  LANE_CFG     RW    model       [3:0] kp, [7:4] ki, [11:8] kt, [15:12] kp_acq, [19:16] ki_acq, [23:20] rel_shift, [27:24] flag_max_err
+0x04  LOCK_CFG     RW    model       [10:0] lock_min, [23:16] lock_start
+0x05  IRQ_EN       RW    0x00000000  interrupt enables, bits as IRQ_STAT
+0x06  IRQ_STAT     W1C   0x00000000  [0] candidate overflow, [1] early segment end, [2] record discarded
+0x08  SEGMENTS     RO    0           segments started
+0x09  EARLY_ENDS   RO    0           segments ended early by a tag change
+0x0A  CAND_QUEUED  RO    0           candidates queued
+0x0B  CAND_DROP    RO    0           candidates dropped by overflow
+0x0C  REC_SENT     RO    0           records sent
+0x0D  REC_FLAG     RO    0           records discarded on the start flag
+0x0E  REC_LOCK     RO    0           records discarded on loss of lock
+0x0F  BUBBLES      RO    0           issues lost to a late prefetch
+0x10  BYPASS_L0P0  RO    0           reads by lane 0 in the cycle after a write on port 0
+0x11  BYPASS_L0P1  RO    0           ... lane 0 after port 1
+0x12  BYPASS_L0P2  RO    0           ... lane 0 after port 2
+0x13  BYPASS_L1P0  RO    0           ... lane 1 after port 0
+0x14  BYPASS_L1P1  RO    0           ... lane 1 after port 1
+0x15  BYPASS_L1P2  RO    0           ... lane 1 after port 2
+0x16  STATUS       RO    0           [0] core in reset, [1] core running, [5:2] busy slots
+====  ===========  ====  ==========  ==============================================
+
+Counters are 32 bits and wrap. The bypass counters exist for the lanes that
+``LANES`` builds; the others read zero.
+
+8. Unit interfaces
+==================
+
+Every unit is clocked by ``clk`` (``core_clk``) and reset by ``rst_n``, the
+synchronized core reset, unless noted. Single-cycle signals are pulses.
+Cycle numbers refer to the issue of a context read in cycle ``R``.
+
+8.1 Issue pipeline timing
+-------------------------
+
+The timing of one issue is shown below.
+
+=========  =============================================================
+Cycle      Event
+=========  =============================================================
+R - 1      scheduler selects the entry of each lane (registered)
+R          ``iss_valid``/``iss_entry`` of lane ``l``; register file read
+           port ``l`` and window read port ``l`` are addressed
+R + 1      read data (context 160 bits, window 256 bits) is valid from
+           registers; lane stage 2
+R + 1..7   lane computation
+R + 8      write-back ``W``: ``wb_*`` and ``dec_*`` lane outputs, from
+           registers
+R + 9      ``W + 1``: the entry may be read again through any read port
+=========  =============================================================
+
+8.2 Unit ports
+--------------
+
+The ports between units are listed below. ``P = LANES + 1``. Arrays of ports
+are flattened into packed vectors, element ``e`` of width ``w`` at
+``[e*w +: w]``.
+
+``seg_writer``: ``smp_valid``, ``smp_ready``, ``smp_data[15:0]``,
+``smp_tag[11:0]``, ``run``; bank write request ``bw_valid``,
+``bw_bank[2:0]``, ``bw_row[8:0]``, ``bw_data[63:0]`` (always granted, the
+scheduler's arbiter puts it first); correlator stream ``cs_valid``,
+``cs_data[15:0]``, ``cs_first``, ``cs_slot[1:0]``, ``cs_end``,
+``cs_end_slot[1:0]`` (``cs_end`` comes with the 4,096th sample, or in the
+cycle that the first sample of the next segment is taken after a tag
+change; the correlator ends the old segment before it starts the new one);
+slot status ``slot_busy[3:0]``, ``slot_ended[3:0]``, ``slot_words[43:0]``
+(11 bits a slot), ``slot_tag[47:0]``, ``slot_seq[11:0]``; ``slot_release[3:0]``
+in; events ``ev_segment``, ``ev_early_end``.
+
+``sync_corr``: ``cs_*`` in; config ``thresh[7:0]``, ``flag_share[5:0]``,
+``floor_init[15:0]``; candidate out ``cand_valid``, ``cand_slot[1:0]``,
+``cand_data[63:0]``; ``seg_done``, ``seg_done_slot[1:0]``; events
+``ev_cand_queued``, ``ev_cand_drop``.
+
+``cand_queue``: push ``cand_valid``, ``cand_slot``, ``cand_data``;
+``clear[3:0]`` resets a slot's pointers at its segment start; pop request
+``pop_req``, ``pop_slot[1:0]``, ``pop_ack`` (accepted), then
+``pop_valid``/``pop_data[63:0]`` two cycles after the acknowledge;
+``count[27:0]`` (7 bits a slot, queued and not yet popped). A push and a pop
+in one cycle: the push goes first and the pop is not acknowledged.
+
+``sample_bank`` (one per bank): ``req``, ``we``, ``row[8:0]``,
+``wdata[63:0]``, ``tag_in[7:0]``; ``rvalid``, ``rdata[63:0]``,
+``tag_out[7:0]`` three cycles after a read request.
+
+``burst_sched``: all of the above that it arbitrates or consumes; per lane
+``iss_valid[LANES-1:0]``, ``iss_entry[5*LANES-1:0]``; register file port
+``P-1`` (``open_we``, ``open_entry``, ``open_data[159:0]``, ``close_re``,
+``close_entry``, ``close_rdata[159:0]``); window control (``win_we[P-1:0]``,
+``win_entry``, ``win_word``, fill and shift as in 4.5); lane write-back
+events ``wb_valid``, ``wb_entry``, ``wb_done``, ``wb_status[1:0]`` of every
+lane; packer ``rec_free``, ``pk_open``, ``pk_open_entry[4:0]``,
+``pk_close``, ``pk_close_entry[4:0]``, ``pk_close_status[1:0]``,
+``pk_close_header[31:0]``; ``slot_release[3:0]``; event ``ev_bubble``
+(count of bubbles in the cycle).
+
+``sample_window``: ``NCTX`` windows of 4 words. Write ports carry
+``entry``, ``word[63:0]``; a write shifts the window down one word and puts
+the new word in the top position (word 3). Read port ``l`` takes
+``iss_entry`` of lane ``l`` in cycle R and gives ``rdata[255:0]`` (word 0 in
+bits 63:0) from a register in R + 1.
+
+``ctx_regfile``: read ports ``rd_en``, ``rd_entry``, ``rd_data`` (from a
+register, the cycle after), write ports ``wr_en``, ``wr_entry``,
+``wr_data``; events ``byp_hit[LANES*P-1:0]``, bit ``l*P+p`` for a read by
+lane ``l`` that took a staged write of port ``p``.
+
+``det_lane``: ``iss_valid``, ``iss_entry[4:0]`` (cycle R), ``ctx[159:0]``,
+``win[255:0]`` (cycle R + 1); config ``kp``, ``ki``, ``kt``, ``kp_acq``,
+``ki_acq`` (4 bits each), ``rel_shift[3:0]``, ``flag_max_err[3:0]``,
+``lock_min[10:0]``, ``lock_start[7:0]``; write-back ``wb_valid``,
+``wb_entry``, ``wb_data[159:0]``, ``wb_done``, ``wb_status[1:0]``;
+decision ``dec_valid``, ``dec_entry[4:0]``, ``dec_j[7:0]``, ``dec_bit``,
+``dec_rel[1:0]``.
+
+``result_packer``: ``dec_*`` of every lane; ``pk_*`` and ``rec_free``;
+``res_valid``, ``res_ready``, ``res_data[31:0]``; events ``ev_rec_sent``,
+``ev_rec_flag``, ``ev_rec_lock``.
+
+``host_regs``: both clocks and both synchronized resets; the register port;
+core-domain outputs ``run`` and every configuration field of section 7;
+core-domain event inputs of the units; ``reg_irq``.
