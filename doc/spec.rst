@@ -162,25 +162,45 @@ falls in the next cycle.
 The correlator sees every accepted sample. Its history is zero at the start
 of each segment. With ``x[n] = I[n] + jQ[n]`` and ``x[n] = 0`` for ``n < 0``:
 
-* Differential product, 10-bit signed parts, arithmetic shift:
+Every shift written ``>>>`` below is an arithmetic shift, which rounds toward
+minus infinity, and every constant is rounded half away from zero. The steps
+of one sample run in this order: emission of the pending peak that is 64
+samples old, differential product, correlation, projection, peak test,
+thinning, floor update.
+
+* Differential product, 10-bit signed parts:
   ``d[n] = (x[n] * conj(x[n-4])) >>> 7``.
 * Correlation over the 31 reference increments of the training sequence and
-  start flag, with ``a_k`` the NRZI level of symbol ``k`` (table 4.3):
+  start flag, with ``a_k`` the NRZI level of symbol ``k`` (table below):
   ``M[n] = sum(k=1..31) (-j a_k) d[n - 4 (31 - k)]``, so
   ``M_re = sum a_k d_im`` and ``M_im = -sum a_k d_re``.
 * Projection on hypothesis ``m`` (0 to 31), with 8-bit constants
   ``C_m = round(127 cos(2 pi m / 32))`` and ``S_m = round(127 sin(2 pi m / 32))``:
-  ``P_m[n] = (M_re C_m + M_im S_m) >>> 7``. ``P_(m+16) = -P_m``.
+  ``P_m[n] = (M_re C_m + M_im S_m) >>> 7`` for m = 0 to 15, and
+  ``P_(m+16) = -P_m``, negated after the shift.
 * Best hypothesis ``m*`` and metric ``B[n] = P_m*[n]``, ties to the lowest m.
 * Flag projection ``F[n]``, the same projection of the partial sum over
-  ``k = 24..31``.
+  ``k = 24..31``. ``F`` and the quadrature value of the candidate record are
+  computed with the constants of ``m* mod 16`` and negated when ``m* >= 16``.
 * Noise floor ``A``, a 22-bit accumulator loaded with ``floor_init * 64`` at
   segment start, and ``A <- A - (A >> 6) + max(B, 0)`` at every sample
   after the peak test. The floor is ``A >> 6``.
 * A sample is a qualified peak when ``B * 8 > (A >> 6) * thresh`` and
-  ``F * 64 >= B * flag_share``. The flag test comes first, so a sidelobe that
+  ``F * 64 >= B * flag_share``, with the floor before this sample's update. The flag test comes first, so a sidelobe that
   is misaligned with the start flag neither becomes a candidate nor
   suppresses one.
+
+The training sequence is 24 bits of 0101 (first bit 0), followed by the start
+flag 01111110. Both are NRZI coded (a 0 changes the level) from a level of -1
+before symbol 0. The levels are shown below, ``+`` for +1; as a constant, bit
+``k`` of ``32'h7f333333`` is set where ``a_k = +1``.
+
+=========  ==========================================
+Symbols    Levels
+=========  ==========================================
+0 to 23    ``+ + - -`` repeated six times
+24 to 31   ``+ + + + + + + -``
+=========  ==========================================
 
 Qualified peaks are thinned by class ``c = m* mod 16``. Classes ``c - 1``,
 ``c`` and ``c + 1`` (mod 16) are related. The correlator holds one pending
@@ -189,10 +209,11 @@ a related class within 64 samples has a metric that is larger or equal.
 Otherwise it becomes the pending peak of its class, and every pending peak
 of a related class within 64 samples with a smaller metric is cancelled. A
 pending peak is emitted as a candidate 64 samples after its own sample, and
-all pending peaks are emitted at the end of a segment. Its position
-``s = n - 127`` is the first sample of training symbol 0. A candidate is
-queued only if ``64 <= s < 3136``, so a burst in the one-slot overlap of
-two segments is found in exactly one of them.
+all pending peaks are emitted, oldest first, at the end of a segment. A
+peak found at sample ``n`` has position ``s = n - 128``, the first sample of
+training symbol 0. A candidate is queued only if ``64 <= s < 3136``, so a
+burst in the one-slot overlap of two segments is found in exactly one of
+them. A peak outside that range is discarded and not counted.
 
 At most 64 candidates are queued per segment; further ones are counted and
 dropped. When the last pending peak of a segment has been emitted, the
@@ -275,18 +296,27 @@ issue is fixed bit by bit by the reference model (``model/``, function
    states.
 5. Add-compare-select on the four-state trellis (state ``q`` is reached from
    ``q - 1`` and ``q + 1``), with 14-bit path metrics compared modulo 2^14
-   and 4-bit register-exchange survivors.
+   and 4-bit register-exchange survivors. Even and odd states never meet in
+   the add-compare-select, so their metrics drift apart. When the best even
+   and the best odd metric differ by more than 2,048, the lagging pair is
+   raised to that distance, which keeps the modulo compare of the best state
+   valid.
 6. Decision. The hard bit is 1 when the direction of rotation of symbol
    ``j`` equals that of symbol ``j - 1`` (NRZI). The 2-bit reliability is
    the best state's metric margin over the opposite state, shifted.
-7. Loops. A decision-directed phase error drives the phase and Doppler NCO
-   (a second-order loop, with acquisition gains for the first 24 symbols).
-   A Mueller and Mueller error drives the timing offset ``delta``, held to
-   plus or minus two samples. A lock metric follows the in-phase amplitude.
+7. Loops. The phase error ``e = Im(y e^(-j pi best / 2))`` drives a
+   second-order loop, ``omega' = omega + ((64 e) >>> ki)`` and
+   ``phi' = phi + omega' + ((64 e) >>> kp)`` plus the phase step of a
+   change of sampling word, with ``kp_acq`` and ``ki_acq`` for the first 24
+   issues. A Mueller and Mueller error drives the timing offset,
+   ``delta' = clamp(delta + sat8(err >>> kt), -512, 512)``. The lock metric
+   follows the in-phase amplitude, ``lock' = lock - (lock >> 3) +
+   (max(e_re, 0) >> 1)``, saturated to 11 bits.
 8. Completion. The done flag is set with status 1 after issue 227, with
-   status 2 after issue 35 if the decided start flag has more than
+   status 2 at issue 35 if the decided start flag has more than
    ``flag_max_err`` bit errors, and with status 3 when the lock metric is
-   below ``lock_min`` from issue ``lock_start`` on.
+   below ``lock_min`` at an issue from ``lock_start`` to 219. Where two apply
+   at one issue, status 2 comes before 3, and 3 before 1.
 
 The context entry is 160 bits.
 
@@ -309,7 +339,7 @@ Bits       Name    Content
 159        done    completion flag
 =========  ======  ==============================================
 
-At open, ``omega = hyp << 11``, ``delta`` is the model's initial offset,
+At open, ``omega = hyp << 11``, ``delta = 0``,
 ``r`` is set as in 4.5, and every other field is zero.
 
 The completion status values are listed below.
@@ -374,9 +404,15 @@ injected bursts whose record matches the model.
 
 Note that a differential detector cannot separate 32 equal-power GMSK bursts
 that overlap in one segment, because about nine overlap at any sample. The
-sustained run therefore measures throughput with bursts whose training
-sequence and start flag are 18 dB above the body of the bursts that overlap
-them. Isolated bursts at full amplitude are used for detection tests.
+sustained run therefore measures throughput with 33 bursts a segment, 95
+samples apart, whose training symbols 9 to 31 are 18 dB above the body of
+the bursts that overlap them. Symbols 0 to 8 are sent at the body level,
+because a full-power training sequence 95 samples later would cover the
+start flag of the burst before it. Isolated bursts at full amplitude are
+used for the detection tests.
+
+Hypothesis 16 (plus or minus 4,800 Hz) is ambiguous, so Doppler is supported
+to about plus or minus 4,500 Hz.
 
 6. Configuration
 ================
@@ -395,9 +431,9 @@ Addr  Name         Type  Reset       Fields
 ====  ===========  ====  ==========  ==============================================
 0x00  ID           RO    0x57530001  block identifier
 0x01  CTRL         RW    0x00000000  [0] enable
-0x02  CORR_CFG     RW    0x01000030  [7:0] thresh (1/8), [13:8] flag_share (1/64), [31:16] floor_init
-0x03  LANE_CFG     RW    model       [3:0] kp, [7:4] ki, [11:8] kt, [15:12] kp_acq, [19:16] ki_acq, [23:20] rel_shift, [27:24] flag_max_err
-0x04  LOCK_CFG     RW    model       [10:0] lock_min, [23:16] lock_start
+0x02  CORR_CFG     RW    0x01000C18  [7:0] thresh (1/8), [13:8] flag_share (1/64), [31:16] floor_init
+0x03  LANE_CFG     RW    0x00762483  [3:0] kp, [7:4] ki, [11:8] kt, [15:12] kp_acq, [19:16] ki_acq, [23:20] rel_shift, [27:24] flag_max_err
+0x04  LOCK_CFG     RW    0x002800A0  [10:0] lock_min, [23:16] lock_start
 0x05  IRQ_EN       RW    0x00000000  interrupt enables, bits as IRQ_STAT
 0x06  IRQ_STAT     W1C   0x00000000  [0] candidate overflow, [1] early segment end, [2] record discarded
 0x08  SEGMENTS     RO    0           segments started
@@ -416,6 +452,12 @@ Addr  Name         Type  Reset       Fields
 0x15  BYPASS_L1P2  RO    0           ... lane 1 after port 2
 0x16  STATUS       RO    0           [0] core in reset, [1] core running, [5:2] busy slots
 ====  ===========  ====  ==========  ==============================================
+
+A write to a configuration register starts a transfer of the whole set to
+the core. A write during a running transfer is sent by a new transfer that
+follows it. When a write of 1 to an IRQ_STAT bit meets the event that sets
+it, the event wins. Counters are read from a host-side snapshot that is
+renewed at least every 16 host_clk cycles.
 
 Counters are 32 bits and wrap. The bypass counters exist for the lanes that
 ``LANES`` builds; the others read zero.
