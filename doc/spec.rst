@@ -221,15 +221,15 @@ correlator reports the segment finished.
 
 The candidate record is 64 bits.
 
-=======  =====  ==================================================
-Bits     Name   Content
-=======  =====  ==================================================
-11:0     pos    ``s``
-16:12    hyp    ``m*``
-32:17    metric ``B``, 16-bit signed
-48:33    quad   quadrature projection ``(M_im C - M_re S) >>> 7``, 16-bit signed
-63:49    floor  ``A >> 6``, saturated to 15 bits
-=======  =====  ==================================================
+=======  ======  ====================================================
+Bits     Name    Content
+=======  ======  ====================================================
+11:0     pos     ``s``
+16:12    hyp     ``m*``
+32:17    metric  ``B``, 16-bit signed
+48:33    quad    ``(M_im C - M_re S) >>> 7``, 16-bit signed
+63:49    floor   ``A >> 6``, saturated to 15 bits
+=======  ======  ====================================================
 
 4.4 Candidate queue
 -------------------
