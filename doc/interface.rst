@@ -61,12 +61,12 @@ Access to a status or counter register while the    Not acknowledged until the c
 core is in reset
 Access to a configuration register while the core   Acknowledged. The value is sent to the core after its
 is in reset                                         reset ends.
-Write to a configuration register during a          The running transfer completes with the old values, and
-transfer to the core                                a new transfer of the whole set follows.
+Write to a configuration register during a          Acknowledged when the running transfer has finished,
+transfer to the core                                then a new transfer of the whole set follows.
 Write of 1 to an IRQ_STAT bit in the cycle in       The event wins, so the bit stays set.
 which its event occurs
-Read of a counter while it counts                   The value of the last snapshot, at most 16 host_clk
-                                                    cycles old.
+Read of a counter while it counts                   The value at the core-domain snapshot taken for this
+                                                    read.
 Access while the host is in reset                   Not acknowledged.
 ==================================================  ======================================================
 

@@ -145,7 +145,8 @@ segment slots. Word ``w`` of slot ``z`` is stored in bank ``w mod 8`` at row
 The writer publishes for each slot the number of words written (0 to 1,024),
 an ``ended`` flag, the segment's tag and a 3-bit segment sequence number.
 When a segment ends early, its last partial word is written padded with
-zero samples and the slot is marked ended. A slot is also marked ended after
+zero samples and the slot is marked ended, as soon as the sample with the
+new tag arrives, even when that sample has to wait in the skid register. A slot is also marked ended after
 its 1,024th word.
 
 A slot is busy from its first sample until it is released. A slot is released
@@ -450,17 +451,20 @@ Addr  Name         Type  Reset       Fields
 0x13  BYPASS_L1P0  RO    0           ... lane 1 after port 0
 0x14  BYPASS_L1P1  RO    0           ... lane 1 after port 1
 0x15  BYPASS_L1P2  RO    0           ... lane 1 after port 2
-0x16  STATUS       RO    0           [0] core in reset, [1] core running, [5:2] busy slots
+0x16  STATUS       RO    0           [1] core running, [5:2] busy slots, others zero
 ====  ===========  ====  ==========  ==============================================
 
 A write to a configuration register starts a transfer of the whole set to
-the core. A write during a running transfer is sent by a new transfer that
-follows it. When a write of 1 to an IRQ_STAT bit meets the event that sets
-it, the event wins. Counters are read from a host-side snapshot that is
-renewed at least every 16 host_clk cycles.
+the core. A write during a running transfer is acknowledged when that
+transfer has finished, and starts the next one. When a write of 1 to an
+IRQ_STAT bit meets the event that sets it, the event wins. A read of a
+counter or of STATUS takes a snapshot of that register in the core domain,
+and is therefore not acknowledged while the core is in reset. Counters are
+cleared by the core reset only.
 
-Counters are 32 bits and wrap. The bypass counters exist for the lanes that
-``LANES`` builds; the others read zero.
+Counters are 32 bits and wrap. The bypass counters exist for lanes 0 and 1
+and the first three write ports; with ``LANES = 1`` the lane 1 counters read
+zero, and with ``LANES = 3`` lane 2 and port 3 are not counted.
 
 8. Unit interfaces
 ==================
@@ -553,7 +557,9 @@ lane ``l`` that took a staged write of port ``p``.
 decision ``dec_valid``, ``dec_entry[4:0]``, ``dec_j[7:0]``, ``dec_bit``,
 ``dec_rel[1:0]``.
 
-``result_packer``: ``dec_*`` of every lane; ``pk_*`` and ``rec_free``;
+``result_packer``: ``dec_*`` of every lane; ``pk_*`` and ``rec_free``
+(a register; the scheduler opens at most one context between two looks at
+it);
 ``res_valid``, ``res_ready``, ``res_data[31:0]``; events ``ev_rec_sent``,
 ``ev_rec_flag``, ``ev_rec_lock``.
 

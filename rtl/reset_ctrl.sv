@@ -1,0 +1,64 @@
+// ==========================================================================
+// reset_ctrl.sv  Reset synchronizers for both clock domains
+// ==========================================================================
+
+module reset_ctrl (
+  input  logic core_clk,
+  input  logic host_clk,
+  input  logic core_rst_n,
+  input  logic host_rst_n,
+  input  logic test_mode,
+  output logic core_rst_sync_n,
+  output logic host_rst_sync_n,
+  output logic core_rst_host_n,
+  output logic host_rst_core_n
+);
+
+  logic core_pin_n;
+  logic host_pin_n;
+  logic core_in_core_n;
+  logic host_in_host_n;
+  logic core_in_host_n;
+  logic host_in_core_n;
+
+  // In test mode the pins cannot reset the synchronizers and every output
+  // stays inactive, so scan shift is not disturbed.
+  assign core_pin_n = core_rst_n | test_mode;
+  assign host_pin_n = host_rst_n | test_mode;
+
+  // Own domains
+  sync_cell u_core_core (
+    .clk   (core_clk),
+    .rst_n (core_pin_n),
+    .d     (1'b1),
+    .q     (core_in_core_n)
+  );
+
+  sync_cell u_host_host (
+    .clk   (host_clk),
+    .rst_n (host_pin_n),
+    .d     (1'b1),
+    .q     (host_in_host_n)
+  );
+
+  // Other domains
+  sync_cell u_core_host (
+    .clk   (host_clk),
+    .rst_n (core_pin_n),
+    .d     (1'b1),
+    .q     (core_in_host_n)
+  );
+
+  sync_cell u_host_core (
+    .clk   (core_clk),
+    .rst_n (host_pin_n),
+    .d     (1'b1),
+    .q     (host_in_core_n)
+  );
+
+  assign core_rst_sync_n = core_in_core_n | test_mode;
+  assign host_rst_sync_n = host_in_host_n | test_mode;
+  assign core_rst_host_n = core_in_host_n | test_mode;
+  assign host_rst_core_n = host_in_core_n | test_mode;
+
+endmodule
