@@ -251,11 +251,14 @@ Open. The entry's window is filled with words ``w0 - 1`` to ``w0 + 2``, with
 then written through the last write port in cycle ``W``, and the context may
 be issued in cycle ``W + 1``.
 
-Issue. In every cycle each lane is given one eligible context, the one that
-was last issued longest ago, ties to the lowest entry. A context is eligible
-when it is open, not in a lane, its done flag is clear and its window holds
-the words of its next symbol. A context written back in cycle ``W`` is
-eligible for a read in cycle ``W + 1``. Contexts move freely between lanes.
+Issue. In every cycle the ``LANES`` eligible contexts that were issued
+longest ago are issued, ties to the lowest entry, and the lane that takes
+the oldest of them turns every cycle. A newly opened context counts as
+issued longest ago. A context is eligible when it is open, not in a lane,
+its done flag is clear and its window holds the words of its next symbol. A
+context written back in cycle ``W`` is eligible for a read in cycle
+``W + 1``. Contexts therefore move freely between lanes, and every lane
+reads in ``W + 1`` from every write port.
 
 Loop. A context read in cycle ``R`` is written back in cycle ``R + 8``, so the
 loop from read to write-back takes 9 cycles. It is written back through the
@@ -263,17 +266,25 @@ write port of the lane that read it.
 
 Prefetch. After each issue the window of the context advances by one word.
 The scheduler reads word ``w0 + k + 3`` for the next symbol ``k + 1`` from
-its bank. Banks are arbitrated each cycle with the writer first, then the
-prefetch that has waited longest. A prefetch of a word at or beyond the
+its bank. The request is raised in cycle R, leaves the scheduler's registers
+in R + 1, and the word returns in R + 4, so the context can be selected
+again from R + 5. Bank ``b`` returns through window write port
+``b mod (LANES + 1)``, and each such group of banks grants one request a
+cycle: the bank that the writer uses is excluded, then prefetches of issued
+contexts go by age, then the fill words of contexts being opened. Zero words
+take the same latency, so the words of one context arrive in order. A prefetch of a word at or beyond the
 slot's written count is held while the slot has not ended. Words beyond the
 written count of an ended slot, and words before word 0, read as zero. A
 context whose window is not ready when it would be issued is skipped, and
-the bubble is counted.
+the bubble is counted. The bubble count of a cycle is the smaller of the
+idle lanes and the contexts that are open, not in a lane, not done and
+waiting for their window.
 
 Close. A lane sets the done flag with a status (table 4.6). The scheduler
 then reads the context through the last read port, hands the header and
 status to the packer, and frees the entry once no prefetch of it is in
-flight. A done context is never issued again, because the scheduler sees the
+flight. The close read comes at least two cycles after the done write-back,
+and ``pk_close`` two cycles after the close read. A done context is never issued again, because the scheduler sees the
 done flag in the cycle of its write-back.
 
 4.6 Detector lane
@@ -527,7 +538,9 @@ in one cycle: the push goes first and the pop is not acknowledged.
 ``wdata[63:0]``, ``tag_in[7:0]``; ``rvalid``, ``rdata[63:0]``,
 ``tag_out[7:0]`` three cycles after a read request.
 
-``burst_sched``: all of the above that it arbitrates or consumes; per lane
+``burst_sched``: all of the above that it arbitrates or consumes, with the
+candidate queue's ``cq_clear`` and ``cq_count`` and eight copies of the
+writer's data on the bank write ports; per lane
 ``iss_valid[LANES-1:0]``, ``iss_entry[5*LANES-1:0]``; register file port
 ``P-1`` (``open_we``, ``open_entry``, ``open_data[159:0]``, ``close_re``,
 ``close_entry``, ``close_rdata[159:0]``); window control (``win_we[P-1:0]``,
@@ -538,8 +551,9 @@ lane; packer ``rec_free``, ``pk_open``, ``pk_open_entry[4:0]``,
 ``pk_close_header[31:0]``; ``slot_release[3:0]``; event ``ev_bubble``
 (count of bubbles in the cycle).
 
-``sample_window``: ``NCTX`` windows of 4 words. Write ports carry
-``entry``, ``word[63:0]``; a write shifts the window down one word and puts
+``sample_window``: ``NCTX`` windows of 4 words, with ``scan_en`` for its
+clock gates. ``LANES + 1`` write ports carry ``wr_en``, ``wr_entry`` and
+``wr_word[63:0]``; a write shifts the window down one word and puts
 the new word in the top position (word 3). Read port ``l`` takes
 ``iss_entry`` of lane ``l`` in cycle R and gives ``rdata[255:0]`` (word 0 in
 bits 63:0) from a register in R + 1.
