@@ -19,20 +19,20 @@ fill or decap, plus macros, over the core.
 The outline is derived as follows. The figures are those of the first trial
 synthesis of the RTL (142,016 cells, 24,064 registers).
 
-=====================================  ==============  ==========================
-Item                                   Area (mm2)      Source
-=====================================  ==============  ==========================
-SRAMs (eight 512x64, 256x64, 2 512x32)  1.453           kit LEFs
-Standard cells after placement         2.769           scan, ties and repair in
-Clock tree and repair, 15 to 20%       0.415 to 0.554  section 5 of the plan
-Routed total, at most                  4.776
-Core for 62% routed utilization        7.70
-=====================================  ==============  ==========================
+============================================  ==============  ===============
+Item                                          Area (mm2)      Source
+============================================  ==============  ===============
+SRAMs (eight 512x64, one 256x64, two 512x32)  1.453           kit LEFs
+Standard cells after placement                2.757           trial placement
+Clock tree and repair, 15% to 20%             0.414 to 0.551  estimate
+Routed total, at most                         4.762           sum
+Core for 62% routed utilization               7.68            4.762 / 0.62
+============================================  ==============  ===============
 
-At 62% the core is therefore about 3,164 um by 2,434 um, or a die of about
-3,185 um by 2,457 um. The trial outline (core 6.78 mm2) holds the placed
-design at 62.3% and leaves no room for the tree, so it must grow by about 7%
-in each direction before routing.
+At 62% the core is therefore about 3,160 um by 2,431 um, or a die of about
+3,185 um by 2,450 um. The trial outline (core 6.78 mm2) holds the placed
+design at 62.1% and leaves no room for the tree, so it must grow by about 6%
+in each direction before the clock tree is built.
 
 2. SRAM placement
 =================
@@ -61,7 +61,7 @@ South channel                336.42         core bottom to the lowest bank
 A pin channel holds the registers of its two banks (157 cells each in the
 trial netlist), their ties and, after the clock tree, their hold delay
 cells. Between its two 20 um halos it is 52.16 um high, 40,919 um2, which
-the trial netlist fills to 60% during placement. If the core is less than
+the trial netlist fills to 56% during global placement. If the core is less than
 2,000 um high, the banks are split into two stacks of four pairs side by
 side, 10 um apart.
 
@@ -90,14 +90,17 @@ by name.
 ============
 
 Each SRAM has a hard placement blockage 20 um deep along its pin edge, and
-the gaps between bank pairs are blocked. During placement each pin channel is
-an exclusive fence whose group holds its two banks' cells and the tie cells
-that drive only their SRAM pins, so that no other logic enters it. The
-buffers and delay cells that repair puts into a channel join its group
-before legalization, because legalization would else push them out of the
-fence, up to 400 um along the channel. After detailed placement the fences
-are replaced by soft blockages over the same boxes, so that the clock tree
-and hold repair can still put their cells beside the SRAM pins.
+the gaps between bank pairs are blocked. During global placement each pin
+channel is an exclusive fence. Its group holds its two banks' cells and the
+tie cells and gates whose loads, through at most eight levels of logic, are
+only those cells and SRAMs, so that no other logic enters it. The fences are
+replaced by soft blockages before repair, because the cells that repair adds
+beside the SRAM pins belong to no group, and legalization would else push
+them out of a fence by up to 400 um along the channel (2 ns of setup slack
+in a trial). The last legalization fences the channels again around the
+cells that stand in them (section 8). The placed design then carries soft
+blockages over the channels, so that the clock tree and hold repair can
+still put their cells beside the SRAM pins.
 
 Rows are cut under every SRAM. Tie cells are split to one per load before
 placement, so that each tie can stand beside its pin.
@@ -144,14 +147,20 @@ Layer       Width      Pitch (net)  Direction   Connects
 ==========  =========  ===========  ==========  ===========================
 Metal1      0.44 um    7.56 um      horizontal  cell rails, to TopMetal1
 Metal5      2.0 um     24 um        horizontal  SRAM Metal4 pins, TopMetal1
-TopMetal1   13.0 um    80 um        vertical    block supply pins
+TopMetal1   6.5 um     40 um        vertical    block supply pins
 ==========  =========  ===========  ==========  ===========================
 
-The TopMetal1 straps of ``VDD`` and ``VSS`` alternate every 40 um. TopMetal1
-has a minimum density of 25% in every 200 um window. Two 13 um straps in
-each 80 um cover 32.5%. A window that holds only four straps, as at the east
-edge where the pattern ends, still reaches 26%. The rails meet a strap of
-their net every 80 um through stacked vias.
+The TopMetal1 straps of ``VDD`` and ``VSS`` alternate every 20 um. The rails
+meet a strap of their net every 40 um through stacked vias of at most six
+columns of cuts, which block about an eighth of the Metal2 and Metal4
+tracks. The pitch is set by the rails. The drop along a rail grows with the
+square of the distance between its straps, and at an 80 um pitch the
+densest lane logic saw 8% with the default activities, against 2.4% at
+40 um.
+
+TopMetal1 has a minimum density of 25% in every 200 um window. Two 6.5 um
+straps in each 40 um cover 32.5%, and a window that holds only nine straps,
+as at the edges of the pattern, still reaches 29%.
 
 Metal5 straps are drawn only over the SRAMs, where the macros leave Metal5
 free. Each 512-word SRAM is crossed by eight pairs and the 256x64 by five.
@@ -195,13 +204,17 @@ Placement runs in the steps listed below (``flow/place.tcl``).
 ==  ==========================================================================
 #   Step
 ==  ==========================================================================
-1   global placement at a target density of 0.62
+1   global placement at a target density of 0.62, with the channel fences
 2   scan stitching by location
-3   incremental timing-driven global placement
-4   design repair (slew, capacitance, fanout, the ``scan_en`` tree)
-5   setup repair at the slow corner, and repair cells in a channel join its
-    fence
-6   detailed placement and mirroring, then the fences become soft blockages
+3   incremental timing-driven global placement, then the fences become soft
+    blockages
+4   design repair (slew, capacitance, fanout, the ``scan_en`` tree) and
+    detailed placement
+5   setup repair at the slow corner on the legal placement
+6   other logic that repair put into a channel is moved out of its nearer
+    mouth, the fences return around what stands in the channels, and
+    detailed placement and mirroring follow, after which the fences become
+    soft blockages again
 ==  ==========================================================================
 
 The placed database and DEF are ``build/winterset/3_place.odb`` and
@@ -226,7 +239,8 @@ macros       the 11 SRAMs are fixed, on the manufacturing grid, at their
              planned positions and orientations
 keepouts     every halo and gap has a hard blockage and holds no cell, and
              every channel has a fence or soft blockage and holds only its
-             banks' cells, buffers, inverters, delay cells and ties
+             group's kind of cells (section 3), buffers, inverters, delay
+             cells and ties
 pins         every signal port is on its group's edge and stretch, the clock
              pins within 100 um of the southwest corner, and no pin above
              Metal5

@@ -1,0 +1,250 @@
+# ==========================================================================
+# config.tcl  Layout settings of the winterset level, by stage
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Design and files
+# --------------------------------------------------------------------------
+
+set top          winterset
+set results_dir  build/winterset
+set netlist      $results_dir/synth.v
+set sdc_file     $results_dir/synth.sdc
+set threads      8
+
+# A trial run points the flow at another netlist and folder.
+foreach {name variable} {
+  FLOW_RESULTS results_dir
+  FLOW_NETLIST netlist
+  FLOW_SDC     sdc_file
+  FLOW_THREADS threads
+} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set sram_512x64  RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_256x64  RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_512x32  RM_IHPSG13_1P_512x32_c2_bm_bist
+
+set lef_files [list \
+  $platform_dir/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $sram_dir/lef/$sram_512x64.lef \
+  $sram_dir/lef/$sram_256x64.lef \
+  $sram_dir/lef/$sram_512x32.lef]
+
+set lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_512x64}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_256x64}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${sram_512x32}_slow_1p08V_125C.lib]
+
+set rc_script    $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/rcx_patterns.rules
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Outline of the trial floorplan, 1.3:1, sized for the clock tree and repair
+# to bring the placed 55 % to about 62 %. It is fixed at RTL freeze for 62 %
+# routed utilization.
+set die_width        3185.0
+set die_height       2450.0
+set core_margin_x    10.08
+set core_margin_y    11.34
+set site             CoreSite
+set util_target_pct  62.0
+
+set mfg_grid         0.005
+set site_width       0.48
+set row_height       3.78
+
+# Sample bank column, counted from the west die edge and the north core edge
+set column_x         450.0
+set column_top_gap   0.0
+set bank_channel     90.0
+set bank_abut        10.0
+set stack_gap        10.0
+set split_below      2000.0
+set bank_pattern     {u_bank\\?\[?([0-9]+)\\?\]?[./]}
+
+# Candidate SRAM on the north edge, east of the column
+set cand_gap         40.0
+
+# Ties, one a load
+set tie_pins         {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+set tie_pattern      {sg13g2_tie*}
+set tie_separation   2.0
+
+# Pin-edge halo of every SRAM
+set sram_halo        20.0
+
+# Cells that may stand in a bank channel besides its banks' own, and the
+# repeaters through which a scan chain is traced
+set channel_cells    {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_tie* sg13g2_antennanp}
+set repeater_cells   {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
+
+# Signal layers; Metal1 carries the rails and is reached by pin access only.
+set signal_layers    Metal2-Metal5
+set clock_layers     Metal3-Metal5
+set top_signal_layer Metal5
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+set pin_hor_layer    Metal3
+set pin_ver_layer    Metal4
+set pin_corner_keep  20.0
+
+# Edge and stretch of each group, in microns along the edge from its west or
+# south end. The north stretch lies between the candidate SRAM and the north
+# result SRAM.
+set pin_groups {
+  clock  left   {20 80}     {core_clk core_rst_n}
+  sample left   {700 1500}  {smp_valid smp_ready smp_data* smp_tag*}
+  result right  {400 1900}  {res_valid res_ready res_data*}
+  host   top    {2110 2550} {host_clk host_rst_n reg_*}
+  test   bottom {1300 2500} {test_mode scan_en scan_in* scan_out*}
+}
+
+# Southwest corner: both clock pins lie within this distance of it.
+set clock_corner     100.0
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+set rail_width       0.44
+
+# TopMetal1 straps, a VDD and VSS pair every pitch. Every 200 um window holds
+# nine 6.5 um straps or more, 29 % against the layer's 25 % minimum density.
+# The rail vias under a strap are kept to six columns, so that the stacks
+# block about an eighth of the Metal2 and Metal4 tracks.
+set tm1_width        6.5
+set tm1_pitch        40.0
+set tm1_offset       10.0
+set tm1_via_columns  6
+
+# Metal5 straps over the SRAMs, across their Metal4 supply pins
+set m5_width         2.0
+set m5_pitch         24.0
+set m5_offset        6.0
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+set scan_chains      16
+set scan_core_chains 15
+set scan_core_clock  core_clk
+set scan_host_clock  host_clk
+
+# Plain flip-flop and its scan twin
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# First stage of a sync_cell: no chain may end on it.
+set scan_sync_first  {*.meta*}
+
+# Largest spread of the core chains, in flip-flops
+set scan_balance     1
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density    0.62
+set place_seed       1
+
+# ==========================================================================
+# Clock tree, routing and finishing
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+
+# Setup is repaired at the slow corner and hold at the fast one.
+set fast_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_512x64}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${sram_256x64}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${sram_512x32}_fast_1p32V_m55C.lib]
+
+set typ_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_512x64}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_256x64}_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_512x32}_typ_1p20V_25C.lib]
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Trunk from the core_clk pin east under the sample column, then north to
+# the tap at the centroid of the lanes and the register file
+set trunk_buffer     sg13g2_buf_16
+set trunk_step       800.0
+set trunk_first      30.0
+set trunk_rule       clock_trunk
+set trunk_layers     Metal4-Metal5
+set tap_units        {u_lane* u_ctx*}
+
+# Branches fed from the trunk and padded to the tap's latency. A sink goes
+# to the first branch whose rule it meets, and to the tap otherwise.
+set branch_buffer    sg13g2_buf_16
+set branch_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set branch_pad_tolerance 0.04
+
+# Leaf clock gates
+set leaf_gate_cell   sg13g2_slgcp_1
+set leaf_gate_size   6
+
+# Tree below the tap and the branch roots
+set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_cell  sg13g2_buf_16
+set tree_cluster     8
+set tree_max_skew    0.25
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+set setup_margin     0.0
+set hold_margin      0.03
+
+# The SRAM inputs get this much more hold margin than the rest.
+set sram_hold_extra  0.07
+
+# Chains of this many setup repair buffers or more are taken out and the
+# paths repaired again.
+set rebuffer_chain   6
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode    sg13g2_antennanp
+set antenna_margin   10
+set route_rounds     64
+
+# --------------------------------------------------------------------------
+# Finishing
+# --------------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break rule M1.b.
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
