@@ -1,0 +1,45 @@
+.. ==========================================================================
+.. runs.rst  Table of flow and sign-off runs
+.. ==========================================================================
+
+=====
+Runs
+=====
+
+Every run that decided something is listed below, with the stage that it
+reached. Slack is at the slow corner in ``func`` mode unless the record says
+otherwise. Each run has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-01
+     - 56f2918
+     - synthesis, LANES 1 to 3
+     - -1.25 (ideal, before repair)
+     -
+     -
+     -
+     -
+     - 3,620,195 with macros
+     - synth-01-lanes.rst
+   * - place-01
+     - 9321b27
+     - placement
+     - -0.39
+     - -3.37
+     - not run
+     - not run
+     - not run
+     - 2,628,220 cells, 1,453,440 macros
+     - place-01.rst
