@@ -1,0 +1,214 @@
+# ==========================================================================
+# Makefile  Build, layout and checks of the winterset level
+# ==========================================================================
+
+include tools/flow.mk
+
+BUILD := build/winterset
+
+.PHONY: synth floorplan place bench eqcheck eqcheck-layout early layout-check ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+# ==========================================================================
+# Sources
+# ==========================================================================
+
+# Packages are read first where no design.json gives the order yet.
+ifneq ($(wildcard design.json),)
+rtl_files := $(shell tclsh scripts/design.tcl files)
+else
+packages  := rtl/wbsd_pkg.sv $(wildcard rtl/wbsd_tables_pkg.sv)
+rtl_files := $(packages) $(filter-out $(packages),$(sort $(wildcard rtl/*.sv)))
+endif
+
+constraints   := $(sort $(wildcard constraints/*.sdc))
+flow_settings := $(wildcard flow/config.tcl flow/lib.tcl flow/scan.tcl) $(BUILD)/synth.sdc
+
+# ==========================================================================
+# Content stamps
+# ==========================================================================
+
+# A stage is redone when the sums of its inputs change, whatever their
+# dates. $(call stamp,SUMS,FILES) rewrites SUMS only when they differ.
+define stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+synth: $(BUILD)/synth.v $(BUILD)/synth.sdc
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,$@,$(rtl_files) constraints/func.sdc constraints/winterset.sdc tools/synth.tcl)
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(call synthesize,$(BUILD),$(rtl_files))
+	@cat $(BUILD)/synth_units.txt
+
+$(BUILD)/constraints.sum: FORCE
+	$(call stamp,$@,$(constraints))
+
+# The layout constraints as one file, for the layout stages
+$(BUILD)/synth.sdc: $(BUILD)/constraints.sum
+	awk '/^source / && /winterset.sdc/ { while ((getline line < "constraints/winterset.sdc") > 0) print line; next } { print }' constraints/layout.sdc > $@
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+# The layout scripts take their folder, inputs and thread count from these.
+export FLOW_RESULTS := $(BUILD)
+export FLOW_NETLIST := $(BUILD)/synth.v
+export FLOW_SDC     := $(BUILD)/synth.sdc
+export FLOW_THREADS := $(THREADS)
+
+# $(call stages,SCRIPTS): each script in a session of its own, in order
+define stages
+@for script in $(1); do \
+  echo "layout: $$script"; \
+  $(call layout,$$script,$(BUILD)/$$(basename $$script .tcl).log) || exit 1; \
+done
+endef
+
+floorplan: $(BUILD)/floorplan.done
+place: $(BUILD)/place.done $(BUILD)/place.png
+
+# Floorplan, scan swap and power grid
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(BUILD)/synth.sdc FORCE
+	$(call stamp,$@,$(BUILD)/synth.v $(BUILD)/synth.sdc flow/floorplan.tcl flow/pdn.tcl $(flow_settings))
+
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.sum
+	$(call stages,flow/floorplan.tcl flow/pdn.tcl)
+	cp $< $@
+
+# Placement and scan stitching
+$(BUILD)/place.sum: $(BUILD)/floorplan.done FORCE
+	$(call stamp,$@,$(BUILD)/floorplan.done flow/place.tcl $(flow_settings))
+
+$(BUILD)/place.done: $(BUILD)/place.sum
+	$(call stages,flow/place.tcl)
+	cp $< $@
+
+$(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
+	$(call picture,flow/image.tcl,$(BUILD)/image.log)
+
+# Clock tree, routing, finishing and GDS
+include tools/backend.mk
+
+# ==========================================================================
+# Bench
+# ==========================================================================
+
+ifneq ($(wildcard design.json),)
+bench_top       := $(shell tclsh scripts/design.tcl bench.top)
+bench_files     := $(shell tclsh scripts/design.tcl bench.files)
+bench_includes  := $(shell tclsh scripts/design.tcl inc) $(shell tclsh scripts/design.tcl bench.inc)
+bench_timescale := $(or $(shell tclsh scripts/design.tcl bench.timescale),1ns/1ps)
+bench_period    := $(shell tclsh scripts/design.tcl period)
+endif
+
+$(BUILD)/bench.sum: FORCE
+	@test -f design.json || { echo "bench: design.json is missing"; exit 1; }
+	$(call stamp,$@,$(rtl_files) $(bench_files) design.json tools/flow.mk)
+
+$(BUILD)/bench/bench: $(BUILD)/bench.sum
+	$(call bench_build,$(BUILD)/bench,$(bench_top),$(bench_timescale),$(bench_includes),$(rtl_files) $(bench_files))
+
+# Each plusargs entry of design.json is one run, from the project's root,
+# with the first clock's period added last. A run passes when it exits 0,
+# its last line before the simulator's own report is BENCH PASS, and no
+# line says BENCH FAIL or reports an error.
+bench: $(BUILD)/bench/bench
+	@tclsh scripts/design.tcl bench.plusargs > $(BUILD)/bench/runs.txt
+	@failed=0; \
+	while read -r words; do \
+	  name=$$(echo "$$words" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(BUILD)/bench/$$name.log"; \
+	  timeout 300 $(BUILD)/bench/bench $$words +period_ns=$(bench_period) > "$$log" 2>&1 < /dev/null; \
+	  code=$$?; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' "$$log" | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$$log"; then \
+	    echo "PASS  $$name"; \
+	  else \
+	    echo "FAIL  $$name  ($$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	  grep -h '^FIGURE ' "$$log" | sed 's/^/      /'; \
+	done < $(BUILD)/bench/runs.txt; \
+	test $$failed -eq 0
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# The checker wants its inputs one folder below the job. eqcheck proves the
+# synthesized netlist, eqcheck-layout the last netlist of the layout.
+eqcheck: $(BUILD)/eqcheck/proved
+eqcheck-layout: $(BUILD)/eqcheck_layout/proved
+
+$(BUILD)/eqcheck.sum: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/synth.v tools/eqcheck.yaml)
+
+$(BUILD)/eqcheck/proved: $(BUILD)/eqcheck.sum
+	rm -rf $(BUILD)/eqcheck
+	mkdir -p $(BUILD)/eqcheck/in
+	cp $(BUILD)/synth.v $(BUILD)/eqcheck/in/net.v
+	cp -r $(BUILD)/stages $(BUILD)/eqcheck/in/stages
+	$(call reference,$(BUILD)/eqcheck/in,$(rtl_files))
+	$(call equivalence,$(BUILD)/eqcheck,{})
+	cp $< $@
+
+# The layout netlist is compared with scan_en low. Its scan outputs, which
+# the RTL ties low, are taken off both sides.
+layout_netlist := $(BUILD)/final.v
+
+$(BUILD)/final.v: $(BUILD)/finish.done ;
+
+$(BUILD)/eqcheck_layout.sum: $(layout_netlist) FORCE
+	$(call stamp,$@,$(rtl_files) $(layout_netlist) tools/eqcheck.yaml)
+
+$(BUILD)/eqcheck_layout/proved: $(BUILD)/eqcheck_layout.sum
+	rm -rf $(BUILD)/eqcheck_layout
+	mkdir -p $(BUILD)/eqcheck_layout/in
+	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(layout_netlist) > $(BUILD)/eqcheck_layout/in/net.v
+	cp -r $(BUILD)/stages $(BUILD)/eqcheck_layout/in/stages
+	$(call reference,$(BUILD)/eqcheck_layout/in,$(rtl_files),scan_out)
+	$(call equivalence,$(BUILD)/eqcheck_layout,{scan_en: 0})
+	cp $< $@
+
+# ==========================================================================
+# Checks
+# ==========================================================================
+
+placed_def := $(BUILD)/3_place.def
+
+early: $(BUILD)/place.done
+	$(signoff_run) --early $(placed_def)
+
+# The project's own check of the placed design against the floorplan
+layout-check: $(BUILD)/place.done
+	$(call layout,scripts/check_layout.tcl,$(BUILD)/check_layout.log)
+
+# What CI runs on every landing
+ci:
+	$(signoff_run) --only lock,design,bench
+	$(MAKE) finish
+	$(MAKE) early
+	$(MAKE) layout-check
+	$(MAKE) eqcheck-layout
+
+# Sign-off from a clean build folder, then the project's own checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	$(signoff_run)
+	$(MAKE) clock-report xcheck scan-check
+
+clean:
+	rm -rf $(BUILD)
+
+# Four-state reset check and scan shift check
+include tools/checks.mk

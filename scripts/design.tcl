@@ -1,0 +1,30 @@
+#!/usr/bin/env tclsh
+# ==========================================================================
+# design.tcl  Prints one entry of design.json for make
+# ==========================================================================
+
+package require json
+
+set key [lindex $argv 0]
+set file [open design.json]
+set design [json::json2dict [read $file]]
+close $file
+
+# Lists print one item a line, so that plusargs keep their blanks.
+switch -- $key {
+    period {
+        puts [dict get [lindex [dict get $design clocks] 0] period_ns]
+    }
+    default {
+        set value $design
+        foreach part [split $key .] {
+            if {$value eq "null" || ![dict exists $value $part]} {
+                set value {}
+                break
+            }
+            set value [dict get $value $part]
+        }
+        if {$value eq "null"} { set value {} }
+        puts [join $value \n]
+    }
+}

@@ -1,0 +1,49 @@
+# ==========================================================================
+# winterset.toml  Sign-off configuration of the winterset level
+# ==========================================================================
+
+include = "signoff/winterset.limits.toml"
+design  = "design.json"
+patience = 3
+
+# A copy of the build can be judged with -D results=FOLDER
+[vars]
+results = "build/winterset"
+
+[files]
+synth = "$results/synth.v"
+def   = "$results/final.def"
+gds   = "$results/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Kit macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Scan is added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "host_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through their own synchronizers"
