@@ -1,0 +1,71 @@
+# ==========================================================================
+# backend.mk  Clock tree, routing, finishing, GDS and clock report
+# ==========================================================================
+
+# Included by the Makefile after its placement rules, since the rules below
+# use BUILD, stamp and place.done from there.
+
+# $(call hooked_layout,SCRIPT,LOG): a stage run through the tool's hooks in
+# layout_hooks.tcl; the log's end is shown on failure
+hooked_layout = LAYOUT_SCRIPT=$(1) laypnr -exit -no_splash -threads $(THREADS) -log $(2) tools/layout_hooks.tcl > /dev/null || { tail -n 20 $(2); false; }
+
+# $(call clock_run,MODE,CORNER,LOG)
+clock_run = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) laypnr -exit -no_splash -threads $(THREADS) -log $(3) scripts/clock_report.tcl > /dev/null
+
+clock_modes   := func shift
+clock_corners := slow typ fast
+
+.PHONY: cts route finish gds clock-report
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+cts: $(BUILD)/cts.done
+route: $(BUILD)/route.done
+finish: $(BUILD)/finish.done
+gds: $(BUILD)/final.gds
+
+$(BUILD)/cts.sum: $(BUILD)/place.done FORCE
+	$(call stamp,$@,$(BUILD)/place.done flow/cts.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/cts.done: $(BUILD)/cts.sum
+	@echo "layout: flow/cts.tcl"
+	@$(call hooked_layout,flow/cts.tcl,$(BUILD)/cts.log)
+	cp $< $@
+
+$(BUILD)/route.sum: $(BUILD)/cts.done FORCE
+	$(call stamp,$@,$(BUILD)/cts.done flow/route.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/route.done: $(BUILD)/route.sum
+	@echo "layout: flow/route.tcl"
+	@$(call hooked_layout,flow/route.tcl,$(BUILD)/route.log)
+	cp $< $@
+
+$(BUILD)/finish.sum: $(BUILD)/route.done FORCE
+	$(call stamp,$@,$(BUILD)/route.done flow/finish.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/finish.done: $(BUILD)/finish.sum
+	@echo "layout: flow/finish.tcl"
+	@$(call hooked_layout,flow/finish.tcl,$(BUILD)/finish.log)
+	cp $< $@
+
+# The GDS merge runs in KLayout's Python module.
+$(BUILD)/final.gds: $(BUILD)/finish.done flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
+
+# ==========================================================================
+# Clock report
+# ==========================================================================
+
+# Every mode at every corner; each run fails on its own misses.
+clock-report: $(BUILD)/finish.done
+	@failed=0; \
+	for mode in $(clock_modes); do \
+	  for corner in $(clock_corners); do \
+	    log=$(BUILD)/clock_$${mode}_$${corner}.log; \
+	    if $(call clock_run,$$mode,$$corner,$$log); then :; else failed=$$((failed + 1)); fi; \
+	    grep -h -e '^core_clk' -e '^host_clk' -e '^  ' -e '^clock slew' -e '^FAULT' -e '^CLOCK REPORT' $$log; \
+	  done; \
+	done; \
+	test $$failed -eq 0
