@@ -177,7 +177,7 @@ set place_seed       1
 # Corners
 # --------------------------------------------------------------------------
 
-# Setup is repaired at the slow corner and hold at the fast one.
+# The clock tree and routing stages repair timing at both corners at once.
 set fast_lib_files [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $sram_dir/lib/${sram_512x64}_fast_1p32V_m55C.lib \
@@ -203,11 +203,17 @@ set trunk_rule       clock_trunk
 set trunk_layers     Metal4-Metal5
 set tap_units        {u_lane* u_ctx*}
 
-# Branches fed from the trunk and padded to the tap's latency. A sink goes
-# to the first branch whose rule it meets, and to the tap otherwise.
+# Branches fed from the trunk and padded to the tap's latency: the sample
+# banks with their channels, and all other sinks west of the column
 set branch_buffer    sg13g2_buf_16
-set branch_pad_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set branch_pad_tolerance 0.04
+
+# Pad cells with their delay at the slow corner in ns, longest first
+set branch_pad_cells {
+  sg13g2_dlygate4sd3_1 0.60
+  sg13g2_dlygate4sd1_1 0.25
+  sg13g2_buf_2         0.08
+}
 
 # Leaf clock gates
 set leaf_gate_cell   sg13g2_slgcp_1

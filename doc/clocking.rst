@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. clocking.rst  Clock tree plan, budgets and measurement
+.. ==========================================================================
+
+==========================
+Winterset-BSD clock trees
+==========================
+
+1. Structure
+============
+
+``core_clk`` enters at the southwest corner, while most of its registers sit
+in the lanes, the context register file and the sample windows, east of the
+sample column. The clock is therefore carried east by a buffered trunk in
+the south channel under the column and turned north to a tap at the centroid
+of the lane and register file registers. A tree is built from the tap for
+every register east of the column. The west strip (correlator, writer and
+sample-port registers) and the sample column (the eight banks with their
+channel registers) are fed by branches that leave the trunk near them and
+are padded with delay cells to the tap's latency. ``host_clk`` has a tree
+of its own from its north pin.
+
+The parts of the ``core_clk`` network are listed below. The tree from the
+tap and the branch trees are built by the tree builder with at most 8 loads
+a driver, which is the kit's fanout limit.
+
+==============  ==========================================================
+Part            Construction
+==============  ==========================================================
+Trunk           ``sg13g2_buf_16`` every 800 um from the pin, east at the
+                pin's height, then north to the tap; Metal4 and Metal5 at
+                double width and spacing
+Tap             last trunk buffer, at the centroid of ``u_lane*`` and
+                ``u_ctx*`` registers
+West branch     root ``sg13g2_buf_16`` beside the first trunk buffer, for
+                every sink west of the column
+Column branch   root beside the trunk buffer nearest the column, for the
+                banks' SRAMs and channel registers
+Leaf gates      ``sg13g2_slgcp_1``, at most six registers each
+==============  ==========================================================
+
+The netlist has 127 clock gates driving 8 to 2,299 registers each. Each gate
+is split by copying it onto the same ``CLK``, ``GATE`` and ``SCE`` nets
+until no copy drives more than six registers. The registers of a gate are
+divided by halving their set along its longer side, so that each copy serves
+a compact group and is placed at its centroid. The routed design has 2,435
+leaf gates, of which 2,223 drive six registers, 210 five and 2 four. A copy
+is named after its gate with the suffix ``_leaf`` and a number, and its
+output net likewise. The registers of one gate are spread by placement over
+150 um to 400 um per group of six, so the tree builder puts a buffer behind
+a copy where the wire is too long for it. These small trees are built before
+the trees above them, so that the gated registers are balanced against the
+free ones.
+
+2. Budgets
+==========
+
+The insertion delay of ``core_clk`` is at most 3.0 ns at the slow corner
+(1.08 V, 125 C) with 5% derates, and the skew at most 0.6 ns. Port
+registers must lie within 300 ps of the mean arrival. The budget is split
+as follows.
+
+==========================  ===========  ==================================
+Part                        Budget (ns)  Basis
+==========================  ===========  ==================================
+Trunk, pin to tap           1.2          2.7 mm, 5 stages of 0.19 ns, +5%
+Tap to registers            1.6          leaf gate, copy buffer and 6 to 7
+                                         levels of about 0.17 ns, +5%
+Insertion delay             2.8          of the 3.0 ns allowed
+Skew                        0.6          builder's own limit 0.25 ns, the
+                                         rest for padding and routing
+==========================  ===========  ==================================
+
+The trunk figure is derived from its wire and buffers. The tap follows the
+placement, and lies at (2,141 um, 663 um) in the current one, so the trunk
+runs 2.7 mm from the pin and five buffers are placed. At double width Metal4 has about 0.32 ohm/um,
+so an 800 um stage has 250 ohm and about 0.14 pF, with a wire delay of
+about 17 ps. The ``sg13g2_buf_16`` takes about 0.17 ns at the slow corner
+into that load, which gives about 0.19 ns a stage and 1.0 ns for the trunk
+with derates.
+
+Below the tap, 21,000 registers at 8 loads a driver need at least five levels,
+and the leaf gate with the buffer behind it takes 0.4 ns to 0.8 ns at the
+slow corner. The tree builder is given a skew limit of 0.25 ns
+(``tree_max_skew``), which leaves 0.35 ns of the 0.6 ns for the padding of
+the branches, whose mean is matched to within 0.04 ns, and for routing.
+
+3. Trunk routing
+================
+
+The trunk nets, from the ``core_clk`` port to the tap, carry the rule
+``clock_trunk``, which doubles the width and spacing of Metal4 and Metal5,
+and are routed on those two layers only. They are not touched by timing
+repair. The tree builder gives its own root nets a non-default rule as well
+(``-apply_ndr root_only``). Other clock nets are routed on Metal3 to Metal5
+like the rest of the clocks.
+
+4. Measurement
+==============
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the final DEF
+and its extracted parasitics, once for each mode (``func``, ``shift``) at
+each corner (slow, typical, fast). Each run traces every clock from its
+port through buffers, inverters and clock gates to the register and SRAM
+clock pins and reads the early and late arrival of the rising edge at each.
+It reports the following figures.
+
+=================  ========================================================
+Figure             Definition
+=================  ========================================================
+Insertion delay    latest late arrival at any sink, derates included
+Skew               spread of the sinks' arrivals, each taken midway between
+                   its early and late arrival
+Mean               mean of those arrivals over the registers, SRAMs left out
+Port offset        arrival of a register that a ``smp_*``, ``res_*`` or
+                   ``reg_*`` path starts or ends at, less the mean
+Clock slew         worst slew at any pin of the trees
+=================  ========================================================
+
+A run fails when the insertion delay of ``core_clk`` is over 3.0 ns, its
+skew over 0.6 ns, or a port register more than 0.3 ns from the mean of its
+clock. Where the mode's constraints limit the slew of clock paths
+(``set_max_transition -clock_path``), every pin of the trees is also held to
+that limit. The limits can be tightened for a trial through the variables
+``CLOCK_INSERTION_LIMIT``, ``CLOCK_SKEW_LIMIT`` and ``CLOCK_PORT_LIMIT``.
+The extraction is the flow's single rule set, read at every corner, so the
+figures at the fast and typical corners are estimates of the wire delay.
+
+5. Results
+==========
+
+The figures below are those of the routed design of the current floorplan
+(die 3,185 um by 2,450 um), measured by ``make clock-report`` on the final
+DEF with its extracted parasitics. They are the same in both modes, since
+the modes differ only in period and case analysis of the test pins.
+
+==================================  ========  ========  ========  =========
+Figure (ns)                         Slow      Typical   Fast      Limit
+==================================  ========  ========  ========  =========
+``core_clk`` insertion delay        2.685     1.786     1.291     3.0
+``core_clk`` register skew          0.310     0.228     0.209     0.6
+Trunk, pin to tap (late)            0.786     0.507     0.350     1.2
+Sample-port registers from mean     -0.121    -0.075    -0.044    0.3
+Result-port registers from mean     -0.095    -0.066    -0.044    0.3
+Earliest SRAM clock from mean       -0.189    -0.127    -0.081
+Latest SRAM clock from mean         -0.036    -0.008    +0.025
+``host_clk`` insertion delay        0.580     0.375     0.261
+Worst slew at a register clock pin  0.086     0.057     0.039
+==================================  ========  ========  ========  =========
+
+The trunk takes 0.79 ns of its 1.2 ns, while the latest register arrives
+1.90 ns after the tap, which is 0.3 ns over the share planned below the tap.
+The difference is the buffer behind each leaf gate, which the spread of the
+gated registers makes necessary. The insertion delay stays 0.3 ns under the
+limit. At the slow and typical corners every SRAM clock arrives ahead of
+the mean of the registers, and at the fast corner at most 25 ps after it,
+as the tree builder starts the macros earlier by their own clock delay.
+The constraints set no clock-path slew limit, so the slew figures are
+reported only.
+
+With the limits tightened to 2.5 ns of insertion delay and 0.3 ns of skew,
+the slow-corner run fails on both, and with a clock-path slew limit of
+0.3 ns it fails on one leaf buffer input at 0.308 ns.

@@ -1,0 +1,503 @@
+# ==========================================================================
+# cts.tcl  Clock trunk, branches, leaf gates, trees and timing repair
+# ==========================================================================
+
+source flow/config.tcl
+source flow/lib.tcl
+set_thread_count $threads
+
+# --------------------------------------------------------------------------
+# Design at two corners
+# --------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $lib_files {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/3_place.odb
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use_cells
+if {[info commands layout_hook] ne ""} {
+  layout_hook cts_start {}
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# --------------------------------------------------------------------------
+# Helpers
+# --------------------------------------------------------------------------
+
+# Splits a list of {iterm x y} into groups of at most size sinks, halving
+# along the longer side each time, so that each group stays compact.
+proc split_sinks {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set parts [expr {($count + $size - 1) / $size}]
+  set left_count [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  return [concat \
+    [split_sinks [lrange $sorted 0 [expr {$left_count - 1}]] $size] \
+    [split_sinks [lrange $sorted $left_count end] $size]]
+}
+
+proc sink_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $iterm $x $y]
+}
+
+proc centroid {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set count [llength $sinks]
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc add_cell {master_name name net_in net_out x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getName]
+    } else {
+      set input [$mterm getName]
+    }
+  }
+  [$inst findITerm $input] connect $net_in
+  [$inst findITerm $output] connect $net_out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Mean arrival of a sample of the pins, late at the slow corner
+proc mean_arrival {pins} {
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set pin [get_pins [lindex $pins $index]]
+    set time [get_property $pin arrival_max_rise]
+    if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+      continue
+    }
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$sum / $count}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# --------------------------------------------------------------------------
+# Leaf clock gates
+# --------------------------------------------------------------------------
+
+# A gate that drives more than leaf_gate_size registers is split into
+# copies on the same inputs, each next to its own group of registers.
+set clones 0
+set split_gates 0
+set gate_master [$db findMaster $leaf_gate_cell]
+foreach gate [insts_of_master $leaf_gate_cell] {
+  set out_term [$gate findITerm GCLK]
+  set out_net [$out_term getNet]
+  if {$out_net eq "NULL"} {
+    continue
+  }
+  set loads [net_loads $out_net]
+  if {[llength $loads] <= $leaf_gate_size} {
+    continue
+  }
+  set groups [split_sinks [lmap iterm $loads {sink_point $iterm}] $leaf_gate_size]
+  lassign [centroid [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+    foreach input {CLK GATE SCE} {
+      [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+    }
+    set net [odb::dbNet_create $block "[$out_net getName]_leaf$index"]
+    [$clone findITerm GCLK] connect $net
+    move_loads [lmap sink $group {lindex $sink 0}] $net
+    lassign [centroid $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  incr split_gates
+}
+global_connect
+puts "leaf gates: $split_gates gates split, $clones copies added"
+
+# --------------------------------------------------------------------------
+# Sink groups
+# --------------------------------------------------------------------------
+
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+# The tap is the centroid of the registers of the lanes and register file.
+set tap_sinks {}
+foreach iterm [net_loads $clock_net] {
+  set name [[$iterm getInst] getName]
+  foreach pattern $tap_units {
+    if {[string match $pattern $name]} {
+      lappend tap_sinks [sink_point $iterm]
+      break
+    }
+  }
+}
+foreach gate [insts_of_master $leaf_gate_cell] {
+  set name [$gate getName]
+  foreach pattern $tap_units {
+    if {[string match $pattern $name]} {
+      lappend tap_sinks [sink_point [$gate findITerm GCLK]]
+      break
+    }
+  }
+}
+lassign [centroid $tap_sinks] tap_x tap_y
+
+# Sample banks with their channel registers go to the column branch, and
+# every other sink west of the column to the west branch.
+set branch_sinks [dict create west {} column {} tap {}]
+foreach iterm [net_loads $clock_net] {
+  set inst [$iterm getInst]
+  lassign [sink_point $iterm] - x y
+  if {[bank_index [$inst getName]] >= 0} {
+    dict lappend branch_sinks column $iterm
+  } elseif {$x < [dbu $column_x]} {
+    dict lappend branch_sinks west $iterm
+  } else {
+    dict lappend branch_sinks tap $iterm
+  }
+}
+foreach branch {west column tap} {
+  puts [format "branch %-6s %6d sinks" $branch [llength [dict get $branch_sinks $branch]]]
+}
+
+# --------------------------------------------------------------------------
+# Trunk
+# --------------------------------------------------------------------------
+
+# Buffers every trunk_step along the way east at the pin's height, then
+# north to the tap. The last one is the tap buffer.
+set east_length [expr {$tap_x - $pin_x}]
+set length [expr {$east_length + abs($tap_y - $pin_y)}]
+set places {}
+for {set distance [dbu $trunk_first]} {$distance < $length - [dbu $trunk_step] / 4} \
+    {set distance [expr {$distance + [dbu $trunk_step]}]} {
+  lappend places $distance
+}
+lappend places $length
+
+set trunk_nets [list $clock_net]
+set trunk_cells {}
+set net_in $clock_net
+set index 0
+foreach distance $places {
+  if {$distance <= $east_length} {
+    set x [expr {$pin_x + $distance}]
+    set y $pin_y
+  } else {
+    set x $tap_x
+    set y [expr {$pin_y + ($tap_y > $pin_y ? 1 : -1) * ($distance - $east_length)}]
+  }
+  set net_out [odb::dbNet_create $block clk_trunk_$index]
+  lappend trunk_cells [add_cell $trunk_buffer clk_trunk_buf_$index $net_in $net_out $x $y]
+  lappend trunk_nets $net_out
+  set net_in $net_out
+  incr index
+}
+puts [format "trunk: %d buffers over %.0f um, tap at %.1f %.1f" \
+  [llength $trunk_cells] [microns $length] [microns $tap_x] [microns $tap_y]]
+
+# --------------------------------------------------------------------------
+# Branches
+# --------------------------------------------------------------------------
+
+# Each branch root stands next to the trunk buffer nearest the centroid of
+# its sinks, on that buffer's output. The tap's sinks hang on the last
+# trunk net.
+set tree_nets {}
+set branch_roots [dict create]
+foreach branch {west column} {
+  set sinks [dict get $branch_sinks $branch]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [centroid [lmap iterm $sinks {sink_point $iterm}]] x y
+  set nearest 0
+  set best ""
+  foreach cell [lrange $trunk_cells 0 end-1] {
+    lassign [$cell getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest [lsearch -exact $trunk_cells $cell]
+    }
+  }
+  lassign [[lindex $trunk_cells $nearest] getLocation] cell_x cell_y
+  set net [odb::dbNet_create $block clk_$branch]
+  set root [add_cell $branch_buffer clk_${branch}_root [lindex $trunk_nets [expr {$nearest + 1}]] $net \
+    [expr {$cell_x + [dbu 10.0]}] $cell_y]
+  move_loads $sinks $net
+  dict set branch_roots $branch $root
+  lappend tree_nets $net
+  puts "branch $branch: root beside trunk buffer $nearest"
+}
+move_loads [dict get $branch_sinks tap] [lindex $trunk_nets end]
+lappend tree_nets [lindex $trunk_nets end]
+global_connect
+
+# The trunk gets double width and spacing on its own layers.
+create_ndr -name $trunk_rule \
+  -width [list [string map {- :} $trunk_layers] *2] \
+  -spacing [list [string map {- :} $trunk_layers] *2]
+set trunk_names {}
+foreach net [lrange $trunk_nets 0 end-1] {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+  lappend trunk_names [$net getName]
+}
+if {[info commands layout_hook] ne ""} {
+  layout_hook cts_trunk [list $trunk_names $trunk_layers]
+}
+detailed_placement
+
+# --------------------------------------------------------------------------
+# Trees
+# --------------------------------------------------------------------------
+
+# A leaf gate's registers are spread by placement, so its net gets a
+# buffer where the wire is too long for the gate. These small trees are
+# built first, so that the trees above them see their delay and balance
+# the gated registers against the free ones.
+set gate_nets {}
+foreach gate [insts_of_master $leaf_gate_cell] {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gate_nets [$net getName]
+  }
+}
+clock_tree_synthesis \
+  -clk_nets $gate_nets \
+  -buf_list $clock_buffers \
+  -sink_clustering_size $tree_cluster \
+  -max_skew $tree_max_skew \
+  -apply_ndr none
+
+# The trees from the tap, from each branch root and from the host_clk pin
+lappend tree_nets [[$block findBTerm host_clk] getNet]
+clock_tree_synthesis \
+  -clk_nets [lmap net $tree_nets {$net getName}] \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_cell \
+  -sink_clustering_size $tree_cluster \
+  -max_skew $tree_max_skew \
+  -apply_ndr root_only
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Branch padding
+# --------------------------------------------------------------------------
+
+# Delay cells go in front of each branch root until its registers arrive
+# with those of the tap, because port registers and SRAM channels lie in
+# the branches.
+set tap_pins {}
+foreach iterm [dict get $branch_sinks tap] {
+  lappend tap_pins [pin_name $iterm]
+}
+set tap_mean [mean_arrival $tap_pins]
+dict for {branch root} $branch_roots {
+  set pins {}
+  foreach iterm [dict get $branch_sinks $branch] {
+    lappend pins [pin_name $iterm]
+  }
+  set pads 0
+  for {set round 0} {$round < 16} {incr round} {
+    set gap [expr {$tap_mean - [mean_arrival $pins]}]
+    if {$gap < $branch_pad_tolerance} {
+      break
+    }
+    set cell [lindex $branch_pad_cells end-1]
+    foreach {candidate delay} $branch_pad_cells {
+      if {$gap >= $delay} {
+        set cell $candidate
+        break
+      }
+    }
+    set root_input [$root findITerm A]
+    set feed [$root_input getNet]
+    set pad_net [odb::dbNet_create $block clk_${branch}_pad${pads}_net]
+    lassign [$root getLocation] x y
+    add_cell $cell clk_${branch}_pad$pads $feed $pad_net $x $y
+    $root_input disconnect
+    $root_input connect $pad_net
+    estimate_parasitics -placement
+    incr pads
+  }
+  puts [format "branch %-6s %2d pad cells, mean %.3f ns against %.3f at the tap" \
+    $branch $pads [mean_arrival $pins] $tap_mean]
+}
+detailed_placement
+global_connect
+
+# Repairs keep off the trunk and the branch roots.
+set_dont_touch [concat [lmap cell $trunk_cells {$cell getName}] \
+  [lmap root [dict values $branch_roots] {$root getName}]]
+set_dont_touch $trunk_names
+write_db $results_dir/4_1_tree.odb
+
+# --------------------------------------------------------------------------
+# Constraints after the tree
+# --------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+puts "clock tree before repair"
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+if {[info commands layout_hook] ne ""} {
+  layout_hook cts_repair {}
+}
+repair_timing -setup -setup_margin $setup_margin
+
+# Long chains of repair buffers on one path are taken out and the path is
+# repaired again, since the repair tends to fail on them.
+set chained {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match rebuffer* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set length 1
+  set cell $inst
+  while 1 {
+    set driver ""
+    set net [[$cell findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match rebuffer* [$driver getName]] || \
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    incr length
+    set cell $driver
+  }
+  if {$length >= $rebuffer_chain} {
+    lappend chained $name
+    set cell $inst
+    for {set step 1} {$step < $length} {incr step} {
+      foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set cell [$iterm getInst]
+        }
+      }
+      lappend chained [$cell getName]
+    }
+  }
+}
+set chained [lsort -unique $chained]
+puts "repair buffers in chains of $rebuffer_chain or more: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# Hold at the fast corner, with more margin at the SRAM inputs
+set sram_clocks {}
+foreach master [list $sram_512x64 $sram_256x64 $sram_512x32] {
+  foreach inst [insts_of_master $master] {
+    lappend sram_clocks "[$inst getName]/A_CLK"
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] [get_pins $sram_clocks]
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold [get_pins $sram_clocks]
+
+detailed_placement
+check_placement
+global_connect
+
+write_db $results_dir/4_cts.odb
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
