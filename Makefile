@@ -6,7 +6,7 @@ include tools/flow.mk
 
 BUILD := build/winterset
 
-.PHONY: synth floorplan place bench eqcheck eqcheck-layout early layout-check ci signoff clean FORCE
+.PHONY: synth floorplan place bench eqcheck eqcheck-layout early layout-check ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
 # ==========================================================================
@@ -75,7 +75,7 @@ done
 endef
 
 floorplan: $(BUILD)/floorplan.done
-place: $(BUILD)/place.done $(BUILD)/place.png
+place: $(BUILD)/place.done $(BUILD)/3_place.png
 
 # Floorplan, scan swap and power grid
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v $(BUILD)/synth.sdc FORCE
@@ -93,11 +93,20 @@ $(BUILD)/place.done: $(BUILD)/place.sum
 	$(call stages,flow/place.tcl)
 	cp $< $@
 
-$(BUILD)/place.png: $(BUILD)/place.done flow/image.tcl
+$(BUILD)/3_place.png: $(BUILD)/place.done flow/image.tcl
 	$(call picture,flow/image.tcl,$(BUILD)/image.log)
 
 # Clock tree, routing, finishing and GDS
 include tools/backend.mk
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/finish.done flow/image.tcl
+	IMAGE_STAGE=final $(call picture,flow/image.tcl,$(BUILD)/image_final.log)
+
+# The README's small picture, reduced with ImageMagick (Debian package
+# imagemagick); it is committed, so neither CI nor sign-off runs this.
+doc-image: $(BUILD)/final.png
+	convert $< -resize 820x -colors 32 -strip doc/img/layout.png
 
 # ==========================================================================
 # Bench

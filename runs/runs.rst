@@ -43,3 +43,13 @@ otherwise. Each run has a record in this folder.
      - not run
      - 2,628,220 cells, 1,453,440 macros
      - place-01.rst
+   * - route-01
+     - 535c48d
+     - GDS
+     - +0.493
+     - 0
+     - +0.064
+     - 502 (none short of tracks)
+     - 4 (supply, TopVia1)
+     - 57% utilization
+     - route-01.rst
