@@ -148,11 +148,15 @@ module seg_writer
         seq_next_q   <= seq_next_q + 1'b1;
       end else if (append) begin
         count_q <= count_q + 1'b1;
-        if (lane_pos == 2'd3) begin
-          partial_q <= '0;
-        end else begin
-          partial_q[lane_pos*16 +: 16] <= in_data;
-        end
+        // Write each position through a constant select, because Yosys reads
+        // a variable part-select write as a select at a negative offset,
+        // which Verilator simulates as offset 0.
+        case (lane_pos)
+          2'd0:    partial_q[15:0]  <= in_data;
+          2'd1:    partial_q[31:16] <= in_data;
+          2'd2:    partial_q[47:32] <= in_data;
+          default: partial_q        <= '0;
+        endcase
       end
     end
   end
