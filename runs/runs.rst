@@ -53,3 +53,13 @@ otherwise. Each run has a record in this folder.
      - 4 (supply, TopVia1)
      - 57% utilization
      - route-01.rst
+   * - mutants-01
+     - 56f2918, fix in the next commit
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants-01.rst
