@@ -203,8 +203,9 @@ layout-check: $(BUILD)/place.done
 
 # What CI runs on every landing
 ci:
-	$(signoff_run) --only lock,design,bench
+	$(signoff_run) -j $(THREADS) --only lock,design,bench,mutants
 	$(MAKE) finish
+	python3 scripts/layout_gate.py $(BUILD)
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) eqcheck-layout

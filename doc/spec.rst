@@ -580,3 +580,21 @@ it);
 ``host_regs``: both clocks and both synchronized resets; the register port;
 core-domain outputs ``run`` and every configuration field of section 7;
 core-domain event inputs of the units; ``reg_irq``.
+
+9. Verification and sign-off
+============================
+
+The block is one flat level, so its sign-off timing is the flat timing of
+the whole design, and no timing across a hierarchy needs a script of its
+own. The checks that the project adds to the sign-off command are listed
+below.
+
+==============================  =================================================
+Check                           Script
+==============================  =================================================
+Four-state reset simulation     ``tests/xcheck/``, no unknown control output
+Scan shift through every chain  ``tests/scan/``, on the final netlist
+Insertion delay, skew, slew     ``scripts/clock_report.tcl``, every mode and corner
+Floorplan and scan targets      ``scripts/check_layout.tcl``, on the placed design
+Router markers and slack        ``scripts/layout_gate.py``, against the pending list
+==============================  =================================================
