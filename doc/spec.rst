@@ -266,9 +266,10 @@ write port of the lane that read it.
 
 Prefetch. After each issue the window of the context advances by one word.
 The scheduler reads word ``w0 + k + 3`` for the next symbol ``k + 1`` from
-its bank. The request is raised in cycle R, leaves the scheduler's registers
-in R + 1, and the word returns in R + 4, so the context can be selected
-again from R + 5. Bank ``b`` returns through window write port
+its bank. The request is raised in cycle R, its grant is registered in
+R + 1 and decoded to the bank's own request registers, the word returns in
+R + 4 and is written into the window in R + 5 from the scheduler's
+registers, so the context can be selected again from R + 5. Bank ``b`` returns through window write port
 ``b mod (LANES + 1)``, and each such group of banks grants one request a
 cycle: the bank that the writer uses is excluded, then prefetches of issued
 contexts go by age, then the fill words of contexts being opened. Zero words

@@ -197,12 +197,14 @@ module det_lane
   logic [9:0] y_re;
   logic [9:0] y_im;
 
+  // The filter registers its coefficients, so it takes the phase of the
+  // cycle before its taps.
   lane_filter u_filter (
     .clk   (clk),
     .rst_n (rst_n),
     .xd_re (xd_re),
     .xd_im (xd_im),
-    .phase (delta_pipe[3][7:5]),
+    .phase (delta_pipe[2][7:5]),
     .y_re  (y_re),
     .y_im  (y_im)
   );

@@ -36,12 +36,21 @@ module lane_filter
   logic signed [16:0] product_re [TAPS];
   logic signed [16:0] product_im [TAPS];
 
+  // The phase comes one cycle ahead of the taps, and the coefficients are
+  // registered, so the table lookup stays out of the multipliers' path.
   for (genvar k = 0; k < TAPS; k++) begin : g_tap
-    logic signed [7:0] coef;
+    logic signed [7:0] coef_q;
 
-    assign coef          = MF_COEF[8*(8*phase + k) +: 8];
-    assign product_re[k] = $signed(xd_re[9*k +: 9]) * coef;
-    assign product_im[k] = $signed(xd_im[9*k +: 9]) * coef;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coef_q <= '0;
+      end else begin
+        coef_q <= MF_COEF[8*(8*phase + k) +: 8];
+      end
+    end
+
+    assign product_re[k] = $signed(xd_re[9*k +: 9]) * coef_q;
+    assign product_im[k] = $signed(xd_im[9*k +: 9]) * coef_q;
   end
 
   assign low_re  = 18'(product_re[0]) + 18'(product_re[1]) + 18'(product_re[2]) + 18'(product_re[3]);

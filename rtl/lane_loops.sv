@@ -180,7 +180,9 @@ module lane_loops
   logic signed [11:0] delta_value;
   logic signed [3:0]  whole_old;
   logic signed [3:0]  whole_new;
-  logic [15:0]        phase_adjust;
+  logic [15:0]        phase_up;
+  logic [15:0]        phase_down;
+  logic [15:0]        phase_value;
 
   assign omega_sum     = omega + phase_int_q;
   assign omega_quarter = {{2{omega_sum[15]}}, omega_sum[15:2]};
@@ -201,16 +203,21 @@ module lane_loops
   // A step of the whole-sample offset moves the sampling point by one
   // sample, so the phase moves by a quarter of the Doppler step with it.
   // The step is at most 128/256 sample, so the whole part moves by one.
+  // All three phases are summed, and the offset compare only selects one,
+  // to keep the compare out of the adders' path.
   assign whole_old = $signed(delta[11:8]);
   assign whole_new = delta_value[11:8];
 
+  assign phase_up   = phi + omega + phase_int_q + phase_prop_q + omega_quarter;
+  assign phase_down = phi + omega + phase_int_q + phase_prop_q - omega_quarter;
+
   always_comb begin
     if (whole_new > whole_old) begin
-      phase_adjust = omega_quarter;
+      phase_value = phase_up;
     end else if (whole_new < whole_old) begin
-      phase_adjust = -omega_quarter;
+      phase_value = phase_down;
     end else begin
-      phase_adjust = 16'd0;
+      phase_value = phase_base;
     end
   end
 
@@ -238,7 +245,7 @@ module lane_loops
       done       <= 1'b0;
       status     <= '0;
     end else begin
-      phi_next   <= phase_base + phase_adjust;
+      phi_next   <= phase_value;
       omega_next <= omega_sum;
       delta_next <= delta_value;
       lock_next  <= lock_q;

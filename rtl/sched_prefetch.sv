@@ -63,6 +63,8 @@ module sched_prefetch
   logic [P-1:0][ENTRY_W-1:0]      port_entry;
   logic [P-1:0][FW-1:0]           port_word;
   logic [P-1:0][SLOT_W-1:0]       port_slot;
+  logic [P-1:0]                   return_valid;
+  logic [P-1:0][ENTRY_W-1:0]      return_entry;
 
   // ==========================================================================
   // Fetch state of each entry
@@ -208,15 +210,49 @@ module sched_prefetch
   // Sample bank requests, writer first
   // ==========================================================================
 
-  // Requests leave from registers, because the banks sit in the channels
-  // west of the scheduler. The writer's data is delayed with them.
-  logic [WORD_W-1:0] write_data_q;
+  // The grants and the writer's request are registered here and only
+  // decoded to the banks after the register, because the banks' own request
+  // registers sit in the channels west of the scheduler. The writer takes
+  // the same stage, so that a read held off its bank never meets the write.
+  logic                      write_valid_q;
+  logic [BANK_W-1:0]         write_bank_q;
+  logic [ROW_W-1:0]          write_row_q;
+  logic [WORD_W-1:0]         write_data_q;
+  logic [P-1:0]              grant_valid_q;
+  logic [P-1:0]              grant_zero_q;
+  logic [P-1:0][ENTRY_W-1:0] grant_entry_q;
+  logic [P-1:0][BANK_W-1:0]  grant_bank_q;
+  logic [P-1:0][ROW_W-1:0]   grant_row_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_data_q <= '0;
+      write_valid_q <= 1'b0;
+      write_bank_q  <= '0;
+      write_row_q   <= '0;
+      write_data_q  <= '0;
     end else begin
-      write_data_q <= bw_data;
+      write_valid_q <= bw_valid;
+      write_bank_q  <= bw_bank;
+      write_row_q   <= bw_row;
+      write_data_q  <= bw_data;
+    end
+  end
+
+  for (genvar g = 0; g < P; g++) begin : g_grant
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_valid_q[g] <= 1'b0;
+        grant_zero_q[g]  <= 1'b0;
+        grant_entry_q[g] <= '0;
+        grant_bank_q[g]  <= '0;
+        grant_row_q[g]   <= '0;
+      end else begin
+        grant_valid_q[g] <= port_valid[g];
+        grant_zero_q[g]  <= port_zero[g];
+        grant_entry_q[g] <= port_entry[g];
+        grant_bank_q[g]  <= port_word[g][BANK_W-1:0];
+        grant_row_q[g]   <= {port_slot[g], port_word[g][WORD_IDX_W-1:BANK_W]};
+      end
     end
   end
 
@@ -226,24 +262,14 @@ module sched_prefetch
     logic write_here;
     logic read_here;
 
-    assign write_here = bw_valid && bw_bank == BANK_W'(b);
-    assign read_here  = port_valid[G] && !port_zero[G] && port_word[G][BANK_W-1:0] == BANK_W'(b);
+    assign write_here = write_valid_q && write_bank_q == BANK_W'(b);
+    assign read_here  = grant_valid_q[G] && !grant_zero_q[G] && grant_bank_q[G] == BANK_W'(b);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_req[b]                          <= 1'b0;
-        bank_we[b]                           <= 1'b0;
-        bank_row[b*ROW_W +: ROW_W]           <= '0;
-        bank_tag[b*BANK_TAG_W +: BANK_TAG_W] <= '0;
-      end else begin
-        bank_req[b]                          <= write_here || read_here;
-        bank_we[b]                           <= write_here;
-        bank_row[b*ROW_W +: ROW_W]           <= write_here ? bw_row : {port_slot[G], port_word[G][WORD_IDX_W-1:BANK_W]};
-        bank_tag[b*BANK_TAG_W +: BANK_TAG_W] <= BANK_TAG_W'(port_entry[G]);
-      end
-    end
-
-    assign bank_wdata[b*WORD_W +: WORD_W] = write_data_q;
+    assign bank_req[b]                          = write_here || read_here;
+    assign bank_we[b]                           = write_here;
+    assign bank_row[b*ROW_W +: ROW_W]           = write_here ? write_row_q : grant_row_q[G];
+    assign bank_tag[b*BANK_TAG_W +: BANK_TAG_W] = BANK_TAG_W'(grant_entry_q[G]);
+    assign bank_wdata[b*WORD_W +: WORD_W]       = write_data_q;
 
     a_writer_alone : assert property (@(posedge clk) disable iff (!rst_n)
       !(write_here && read_here));
@@ -262,24 +288,35 @@ module sched_prefetch
     return mask;
   endfunction
 
-  // Zero words take no bank but wait as long as a bank read, so that the
-  // words of one context reach its window in request order.
+  // Every grant is followed down a line as long as a bank read, which marks
+  // the return of the entry locally instead of from the banks' far outputs.
+  // Zero words take no bank and leave from the line in order with the rest.
+  // The window write is registered once more, and the entry is ready in the
+  // cycle of that write, so the window is complete before its next read.
   for (genvar g = 0; g < P; g++) begin : g_return
-    logic [3:0]               zero_valid_q;
-    logic [3:0][ENTRY_W-1:0]  zero_entry_q;
+    logic [2:0]               line_valid_q;
+    logic [2:0]               line_zero_q;
+    logic [2:0][ENTRY_W-1:0]  line_entry_q;
+    logic                     zero_valid;
     logic                     bank_valid;
     logic [ENTRY_W-1:0]       bank_entry;
     logic [WORD_W-1:0]        bank_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        zero_valid_q <= '0;
-        zero_entry_q <= '0;
+        line_valid_q <= '0;
+        line_zero_q  <= '0;
+        line_entry_q <= '0;
       end else begin
-        zero_valid_q <= {zero_valid_q[2:0], port_valid[g] && port_zero[g]};
-        zero_entry_q <= {zero_entry_q[2:0], port_entry[g]};
+        line_valid_q <= {line_valid_q[1:0], grant_valid_q[g]};
+        line_zero_q  <= {line_zero_q[1:0], grant_zero_q[g]};
+        line_entry_q <= {line_entry_q[1:0], grant_entry_q[g]};
       end
     end
+
+    assign zero_valid      = line_valid_q[2] && line_zero_q[2];
+    assign return_valid[g] = line_valid_q[2];
+    assign return_entry[g] = line_entry_q[2];
 
     always_comb begin
       bank_valid = 1'b0;
@@ -292,19 +329,31 @@ module sched_prefetch
       end
     end
 
-    assign win_we[g]                       = bank_valid || zero_valid_q[3];
-    assign win_entry[g*ENTRY_W +: ENTRY_W] = zero_valid_q[3] ? zero_entry_q[3] : bank_entry;
-    assign win_word[g*WORD_W +: WORD_W]    = bank_word;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        win_we[g]                       <= 1'b0;
+        win_entry[g*ENTRY_W +: ENTRY_W] <= '0;
+        win_word[g*WORD_W +: WORD_W]    <= '0;
+      end else begin
+        win_we[g]                       <= bank_valid || zero_valid;
+        win_entry[g*ENTRY_W +: ENTRY_W] <= zero_valid ? line_entry_q[2] : bank_entry;
+        win_word[g*WORD_W +: WORD_W]    <= bank_word;
+      end
+    end
 
     a_one_return : assert property (@(posedge clk) disable iff (!rst_n)
-      $onehot0({zero_valid_q[3], bank_rvalid & group_banks(g)}));
+      $onehot0({zero_valid, bank_rvalid & group_banks(g)}));
+    a_return_in_line : assert property (@(posedge clk) disable iff (!rst_n)
+      bank_valid == (line_valid_q[2] && !line_zero_q[2]));
+    a_return_entry : assert property (@(posedge clk) disable iff (!rst_n)
+      bank_valid |-> bank_entry == line_entry_q[2]);
   end
 
   always_comb begin
     returned = '0;
     for (int e = 0; e < NCTX; e++) begin
       for (int g = 0; g < P; g++) begin
-        returned[e] = returned[e] | (win_we[g] && win_entry[g*ENTRY_W +: ENTRY_W] == ENTRY_W'(e));
+        returned[e] = returned[e] | (return_valid[g] && return_entry[g] == ENTRY_W'(e));
       end
     end
   end
