@@ -51,17 +51,17 @@ flow run that covers it. Bench runs are named by their ``+test=`` value.
      - medium
      - SRAM inputs need about 1.0 ns of hold at the slow corner against 0.35 ns of clock-to-output.
      - Hold cells in the channels, counted in the size estimate.
-     - hold at both corners after the clock tree (not yet run)
+     - run route-01: hold +0.064 ns after routing, with 0.1 ns of margin on the SRAM inputs; sign-off hold at both corners in every mode
    * - DR-7
      - medium
      - The insertion budget cannot be split as planned (3.1 ns in all).
      - A trunk of at most 1.2 ns on a double-width rule, at most 1.6 ns below the tap, and leaf gates of six registers (doc/clocking.rst).
-     - clock tree run with ``scripts/clock_report.tcl`` (not yet run)
+     - run route-01 with ``scripts/clock_report.tcl``: insertion 2.685 ns, skew 0.310 ns at the slow corner, trunk 0.786 ns; below the tap 1.9 ns against the planned 1.6 ns
    * - DR-8
      - medium
      - The west strip is clocked about 1.3 ns before the lanes.
      - Branches padded to the tap's latency.
-     - the same clock tree run (not yet run)
+     - run route-01: sample and result port registers within 0.121 ns of the mean; sign-off ``clocks`` passed
    * - DR-9
      - medium
      - A peak at s = 3,071 reappears at s = 0 of the next segment.

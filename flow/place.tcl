@@ -23,8 +23,82 @@ set_dont_use $dont_use_cells
 # First placement and scan chains
 # --------------------------------------------------------------------------
 
+source flow/regions.tcl
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch
+set block [ord::get_db_block]
+
+# The unit regions steer the first placement only. Kept through the
+# timing-driven placement, which then must add no buffers because these
+# join no group, they left 1.9 ns of negative setup slack in a trial.
+proc drop_regions {pattern} {
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[string match $pattern [$region getName]]} {
+      foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+      }
+      odb::dbRegion_destroy $region
+    }
+  }
+}
+drop_regions unit_*
+
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every signal port drives or is driven by one buffer of its own. The
+# constraints hold test_mode by case analysis, and buffer_ports leaves such
+# inputs out, so they get one by insert_buffer. Setup repair put pairs of
+# inverters between ports and their buffers in a trial, so both the buffers
+# and the port nets are marked do-not-touch.
+set port_buffer sg13g2_buf_4
+buffer_ports -buffer_cell $port_buffer
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set core [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terms [$net getITerms]
+  if {[llength $terms] == 1 && [string match sg13g2_buf_* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $terms 0] getInst]
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set inserted [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer]
+    set buffer [$block findInst [get_full_name $inserted]]
+    puts "port [$bterm getName]: buffer [$buffer getName] inserted"
+  } else {
+    puts "port [$bterm getName]: no buffer"
+    continue
+  }
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend port_buffers $buffer
+
+  # Beside its pin
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set master [$buffer getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+}
+
+# The port nets cannot be repaired, so the buffers stay fixed beside their
+# pins. An output buffer drifted 1 mm from its pin in a trial.
+detailed_placement
+foreach buffer $port_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # --------------------------------------------------------------------------
 # Timing-driven placement and repair
@@ -57,43 +131,60 @@ global_connect
 # mouth before the last legalization, and the fences return around what is
 # left in the channels, so that it stays out. Fences around the banks' own
 # cells at this point pulled cells in and pushed others up to 1.5 mm away.
-set block [ord::get_db_block]
-foreach keepout [keepout_plan [macro_plan]] {
-  lassign $keepout kind box owners
-  if {$kind ne "channel"} {
-    continue
-  }
-  lassign [list [dbu [lindex $box 0]] [dbu [lindex $box 1]] [dbu [lindex $box 2]] [dbu [lindex $box 3]]] x1 y1 x2 y2
-  set moved 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [matches_any [$master getName] $channel_cells]} {
+proc channel_clear {} {
+  set block [ord::get_db_block]
+  foreach keepout [keepout_plan [macro_plan]] {
+    lassign $keepout kind box owners
+    if {$kind ne "channel"} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {$x + [$master getWidth] <= $x1 || $x >= $x2 || $y + [$master getHeight] <= $y1 || $y >= $y2} {
-      continue
-    }
-    set cell_owners [bank_owners $inst]
-    set foreign [expr {[llength $cell_owners] == 0}]
-    foreach owner $cell_owners {
-      if {[lsearch -exact $owners $owner] < 0} {
-        set foreign 1
+    lassign [list [dbu [lindex $box 0]] [dbu [lindex $box 1]] [dbu [lindex $box 2]] [dbu [lindex $box 3]]] x1 y1 x2 y2
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [matches_any [$master getName] $::channel_cells]} {
+        continue
       }
+      lassign [$inst getLocation] x y
+      if {$x + [$master getWidth] <= $x1 || $x >= $x2 || $y + [$master getHeight] <= $y1 || $y >= $y2} {
+        continue
+      }
+      set cell_owners [bank_owners $inst]
+      set foreign [expr {[llength $cell_owners] == 0}]
+      foreach owner $cell_owners {
+        if {[lsearch -exact $owners $owner] < 0} {
+          set foreign 1
+        }
+      }
+      if {!$foreign} {
+        continue
+      }
+      if {$x - $x1 < $x2 - $x} {
+        $inst setLocation [expr {$x1 - [$master getWidth]}] $y
+      } else {
+        $inst setLocation $x2 $y
+      }
+      incr moved
     }
-    if {!$foreign} {
-      continue
-    }
-    if {$x - $x1 < $x2 - $x} {
-      $inst setLocation [expr {$x1 - [$master getWidth]}] $y
-    } else {
-      $inst setLocation $x2 $y
-    }
-    incr moved
+    puts "channel of [join $owners { and }]: $moved cells moved out"
   }
-  puts "channel of [join $owners { and }]: $moved cells moved out"
 }
 
+channel_clear
+channel_fences [macro_plan] inside
+detailed_placement
+
+# A moved cell can lie up to 400 um from its place, which took 1.8 ns from
+# a path across the column in a trial, so timing is repaired once more. As
+# in the first repair, only the soft blockages stay over the channels, or
+# the buffers that repair puts beside SRAM pins are legalized out of them.
+# New logic in a channel is then moved out like the rest.
+drop_regions channel_*
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+channel_clear
 channel_fences [macro_plan] inside
 detailed_placement
 optimize_mirroring
