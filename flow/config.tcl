@@ -134,10 +134,18 @@ set tm1_pitch        40.0
 set tm1_offset       10.0
 set tm1_via_columns  6
 
-# Metal5 straps over the SRAMs, across their Metal4 supply pins
+# Metal5 straps over the SRAMs, across their Metal4 supply pins. Each strap
+# is centred midway between two cell rails, because a strap that runs past
+# its macro to a TopMetal1 strap would otherwise put its TopVia1 cuts across
+# a rail's via stack (Cut Short and Cut Spacing). The macros stand on the
+# row grid, so the pitch is 6 rows and the first centre 2.5 rows above the
+# macro's lower edge. The offset counts from the halo, which equals the half
+# width. The VDD straps then also stay clear of the ends of the short VDD!
+# pins and of the VDDARRAY! pins, where no via would fit.
 set m5_width         2.0
-set m5_pitch         24.0
-set m5_offset        6.0
+set m5_pitch         22.68
+set m5_offset        9.45
+set sram_grid_halo   1.0
 
 # --------------------------------------------------------------------------
 # Scan

@@ -39,7 +39,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $tm1_via_colu
 # Metal5 straps cross the upright Metal4 supply pins of each SRAM, and
 # reach the TopMetal1 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells [list $sram_512x64 $sram_256x64 $sram_512x32] -halo {1.0 1.0}
+  -cells [list $sram_512x64 $sram_256x64 $sram_512x32] \
+  -halo [list $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_width -pitch $m5_pitch \
   -offset $m5_offset -spacing [expr {$m5_pitch / 2.0 - $m5_width}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
