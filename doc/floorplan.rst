@@ -146,7 +146,7 @@ to ``VDD``, and ``VSS!`` to ``VSS``.
 Layer       Width      Pitch (net)  Direction   Connects
 ==========  =========  ===========  ==========  ===========================
 Metal1      0.44 um    7.56 um      horizontal  cell rails, to TopMetal1
-Metal5      2.0 um     24 um        horizontal  SRAM Metal4 pins, TopMetal1
+Metal5      2.0 um     22.68 um     horizontal  SRAM Metal4 pins, TopMetal1
 TopMetal1   6.5 um     40 um        vertical    block supply pins
 ==========  =========  ===========  ==========  ===========================
 
@@ -163,7 +163,11 @@ straps in each 40 um cover 32.5%, and a window that holds only nine straps,
 as at the edges of the pattern, still reaches 29%.
 
 Metal5 straps are drawn only over the SRAMs, where the macros leave Metal5
-free. Each 512-word SRAM is crossed by eight pairs and the 256x64 by five.
+free. Each 512-word SRAM is crossed by 8 VDD and 9 VSS straps and the
+256x64 by five of each. The straps are centred midway between cell rails, at
+a pitch of six rows with the first centre 2.5 rows above the macro's lower
+edge, because a strap that runs past its macro to a TopMetal1 strap would
+otherwise put its TopVia1 cuts on a rail's via stack.
 Every strap crosses all of the upright ``VDD!`` and ``VSS!`` pins, and every
 strap more than 45.5 um from the pin edge crosses the ``VDDARRAY!`` pins as
 well. The static IR drop must stay under 3% on each rail.

@@ -147,7 +147,7 @@ proc port_registers {patterns} {
   foreach pin $pins {
     set name [get_property $pin full_name]
     if {[string first / $name] >= 0} {
-      lappend found [file dirname $name]
+      lappend found [string map {\\ {}} [file dirname $name]]
     }
   }
   return [lsort -unique $found]
@@ -182,7 +182,9 @@ foreach {clock patterns} $ports {
     lassign $sink name is_macro
     lassign [arrivals $name] early late
     set middle [expr {($early + $late) / 2.0}]
-    dict set middle_of [file dirname $name] $middle
+    # STA and the database escape bus brackets differently, so keys go
+    # without backslashes on both sides.
+    dict set middle_of [string map {\\ {}} [file dirname $name]] $middle
     set latest [expr {max($latest, $late)}]
     set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
     if {$is_macro} {
