@@ -9,30 +9,44 @@ Winterset-BSD floorplan
 1. Outline
 ==========
 
-The block is a 1.3:1 rectangle, 3,000 um by 2,300 um in the trial floorplan.
+The block is a 1.3:1 rectangle of 3,060 um by 2,354 um, fixed at RTL freeze.
 Its core is inset by 10.08 um in x and 11.34 um in y, so that the core edges
-fall on the site (0.48 um) and row (3.78 um) grids, and holds 602 rows. The
-outline and its settings are in ``flow/config.tcl``. It is fixed at RTL
-freeze for a routed utilization of 62%, counted as standard cells without
-fill or decap, plus macros, over the core.
+fall on the site (0.48 um) and row (3.78 um) grids. The outline and its
+settings are in ``flow/config.tcl``. It is sized for a routed utilization of
+62%, counted as standard cells without fill or decap, plus macros, over the
+core.
 
-The outline is derived as follows. The figures are those of the first trial
-synthesis of the RTL (142,016 cells, 24,064 registers).
+The outline was derived in three steps, listed below. Each row names the run
+whose figures it uses.
 
-============================================  ==============  ===============
-Item                                          Area (mm2)      Source
-============================================  ==============  ===============
-SRAMs (eight 512x64, one 256x64, two 512x32)  1.453           kit LEFs
-Standard cells after placement                2.757           trial placement
-Clock tree and repair, 15% to 20%             0.414 to 0.551  estimate
-Routed total, at most                         4.762           sum
-Core for 62% routed utilization               7.68            4.762 / 0.62
-============================================  ==============  ===============
+.. list-table::
+   :header-rows: 1
 
-At 62% the core is therefore about 3,160 um by 2,431 um, or a die of about
-3,185 um by 2,450 um. The trial outline (core 6.78 mm2) holds the placed
-design at 62.1% and leaves no room for the tree, so it must grow by about 6%
-in each direction before the clock tree is built.
+   * - Step
+     - Outline (um)
+     - Utilization
+     - Source
+   * - First trial, planned size
+     - 3,000 x 2,300
+     - 62.1% placed
+     - place-01 (first synthesis, 142,016 cells)
+   * - Grown for the tree and repair
+     - 3,185 x 2,450
+     - 53.1% placed, 57% routed
+     - place-01, route-01
+   * - Routed trial
+     - 3,045 x 2,342
+     - 62.5% routed
+     - freeze-trial in runs/freeze-01.rst
+   * - Frozen
+     - 3,060 x 2,354
+     - 62% routed by the trial's area
+     - 4,383,219 um2 / 0.62 = 7.07 mm2 of core
+
+The routed trial held 2,929,779 um2 of standard cells (without fill) and
+1,453,440 um2 of macros. At 62% that needs a core of 7,069,700 um2. With the
+insets and w = 1.3 h, h is 2,351 um; rounded up, the die is 3,060 um by
+2,354 um, whose core of 7,086,800 um2 gives 61.9% for the same cells.
 
 2. SRAM placement
 =================

@@ -53,11 +53,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Outline of the trial floorplan, 1.3:1, sized for the clock tree and repair
-# to bring the placed 55 % to about 62 %. It is fixed at RTL freeze for 62 %
-# routed utilization.
-set die_width        3185.0
-set die_height       2450.0
+# Outline fixed at RTL freeze, 1.3:1, for 62 % routed utilization: the
+# routed cells and macros of the trial at 3,045 x 2,342 um took 4,383,219
+# um2, so the core wants 7,070,000 um2 (doc/floorplan.rst).
+set die_width        3060.0
+set die_height       2354.0
 set core_margin_x    10.08
 set core_margin_y    11.34
 set site             CoreSite

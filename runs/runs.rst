@@ -63,3 +63,13 @@ otherwise. Each run has a record in this folder.
      -
      -
      - mutants-01.rst
+   * - freeze-01
+     - 1acae73
+     - final database (trial outline)
+     - +0.474
+     - 0
+     - +0.066
+     - 2,474 (none short of tracks)
+     - 0
+     - 62.5% routed
+     - freeze-01.rst

@@ -182,6 +182,9 @@ foreach inst [expr {$stage eq "floorplan" ? {} : [$block getInsts]}] {
   if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
     continue
   }
+
+  # Fill holds no logic, so it may stand anywhere but in halos and gaps
+  set fill [matches_any [$master getName] {sg13g2_fill_* sg13g2_decap_*}]
   set box [box_microns [$inst getBBox]]
   foreach keepout $keepouts {
     lassign $keepout kind area owners
@@ -190,6 +193,9 @@ foreach inst [expr {$stage eq "floorplan" ? {} : [$block getInsts]}] {
     }
     if {$kind ne "channel"} {
       lappend faults "[$inst getName] ([$master getName]) lies in the $kind of $owners"
+      continue
+    }
+    if {$fill} {
       continue
     }
     incr inside
