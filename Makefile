@@ -214,7 +214,7 @@ ci:
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	$(signoff_run)
+	$(signoff_run) -j $(THREADS)
 	$(MAKE) clock-report xcheck scan-check
 
 clean:
