@@ -262,6 +262,9 @@ module winterset_tb;
   int          segment_next   = 0;
   int          first_cycle    [0:SEGMENT_MAX-1];
   bit          ready_fell     = 1'b0;
+  int          take_cycle     = 0;
+  int          fall_cycle     = 0;
+  int          fall_sample    = 0;
 
   always @(posedge core_clk) begin
     if (feed_on) begin
@@ -276,8 +279,13 @@ module winterset_tb;
         feed_next = feed_next + 1;
         feed_taken = feed_taken + 1;
         progress_cycle = core_cycle;
+        take_cycle = core_cycle;
         drive_valid = 1'b0;
       end else if (smp_valid === 1'b1 && core_rst_n === 1'b1 && feed_taken > 0) begin
+        if (!ready_fell) begin
+          fall_cycle = core_cycle;
+          fall_sample = feed_next;
+        end
         ready_fell = 1'b1;
       end
       if (!drive_valid) begin
@@ -296,10 +304,16 @@ module winterset_tb;
     end
   end
 
+  // Tag and data carry random values while smp_valid is low
   always @(negedge core_clk) begin
     smp_valid <= drive_valid;
-    smp_tag   <= drive_sample[27:16];
-    smp_data  <= drive_sample[15:0];
+    if (drive_valid) begin
+      smp_tag  <= drive_sample[27:16];
+      smp_data <= drive_sample[15:0];
+    end else begin
+      smp_tag  <= 12'($urandom);
+      smp_data <= 16'($urandom);
+    end
   end
 
   // ==========================================================================
@@ -402,6 +416,9 @@ module winterset_tb;
         end
       end else if ($isunknown({smp_ready, res_valid})) begin
         error("smp_ready or res_valid unknown");
+      end
+      if (scan_out !== 16'h0) begin
+        error($sformatf("scan_out is 0x%04x before scan insertion", scan_out));
       end
     end
   end
@@ -518,6 +535,15 @@ module winterset_tb;
     @(negedge host_clk);
     reg_req = 1'b0;
   endtask
+
+  // Random request fields while reg_req is low
+  always @(negedge host_clk) begin
+    if (reg_req === 1'b0) begin
+      reg_write = 1'($urandom);
+      reg_addr  = 8'($urandom);
+      reg_wdata = $urandom;
+    end
+  end
 
   task automatic note_write(input logic [7:0] addr, input logic [31:0] data);
     case (addr)
@@ -855,8 +881,15 @@ module winterset_tb;
     run_whole_case("workload");
     report_figures();
     check_bypass();
+
+    // The writer stays ahead of every context here, so issues are lost
+    // only to window fills at open and to rare late prefetches. The run
+    // allows one for each queued candidate.
     reg_read_word(ADDR_BUBBLES, data);
     $display("BUBBLES: %0d", data);
+    if (data > counter_mem[2]) begin
+      error($sformatf("BUBBLES is %0d in the sustained run, above the %0d candidates", data, counter_mem[2]));
+    end
   endtask
 
   // Two pauses in every burst, each long enough for its open context to
@@ -889,6 +922,31 @@ module winterset_tb;
     if (data == 0) begin
       error("BUBBLES is zero after the pauses");
     end
+
+    // The core is stopped before its reset, because it restarts with the
+    // configuration that the host sends again.
+    reg_write_word(ADDR_CTRL, 32'h0);
+    wait_running(1'b0, "before the workload");
+    load_case("workload");
+    step_off_edge();
+    pulse_resets(1, RESET_MIN_NS);
+
+    // One long pause in each workload segment. Every entry is then in use,
+    // and the contexts of the current segment wait at its written count.
+    pause_total = 0;
+    for (int k = 0; k < segment_total; k++) begin
+      pause_at[k] = segment_first[k] + int'($urandom_range(3000, 1800));
+      pause_cycles[k] = int'($urandom_range(5000, 4000));
+      pause_total = pause_total + 1;
+    end
+    $display("gaps: %0d long pauses under full load", pause_total);
+    watchdog_cycles = core_cycle + 4 * sample_total + 5000 * pause_total + 200000;
+    run_whole_case("gaps under full load");
+    reg_read_word(ADDR_BUBBLES, data);
+    $display("BUBBLES: %0d", data);
+    if (data == 0) begin
+      error("BUBBLES is zero after the long pauses");
+    end
   endtask
 
   task automatic test_backpressure();
@@ -912,6 +970,42 @@ module winterset_tb;
     progress_cycle = core_cycle;
     stall_watch = 1'b1;
     finish_case("backpressure");
+  endtask
+
+  // With res_ready low the ring fills and every segment keeps its slot, so
+  // the writer must park the first sample after a cut segment in its skid
+  // register and lower smp_ready in the next cycle.
+  task automatic test_early();
+    int first;
+    bit skid;
+    power_up(200.0);
+    watchdog_cycles = core_cycle + 4 * sample_total + 200000;
+    ready_mode = 1;
+    start_streams(sample_total, word_total);
+    configure();
+    stall_watch = 1'b0;
+    while (!ready_fell && feed_next < sample_total) begin
+      @(posedge core_clk);
+    end
+    skid = 1'b0;
+    for (int k = 1; k < segment_total; k++) begin
+      first = segment_first[k];
+      if (first - segment_first[k - 1] < SEGMENT_SIZE && fall_sample == first + 1) begin
+        skid = 1'b1;
+        $display("early: sample %0d, the first of segment %0d, waits in the skid register", first, k);
+      end
+    end
+    if (!ready_fell || !skid || fall_cycle != take_cycle + 1) begin
+      error($sformatf("smp_ready fell before sample %0d at cycle %0d, last sample taken at cycle %0d, not after a tag change",
+                      fall_sample, fall_cycle, take_cycle));
+    end
+    if (word_done != 0) begin
+      error("result words moved with res_ready low");
+    end
+    ready_mode = 0;
+    progress_cycle = core_cycle;
+    stall_watch = 1'b1;
+    finish_case("early");
   endtask
 
   // Middle of the first record, or half the samples
@@ -1061,6 +1155,30 @@ module winterset_tb;
     start_streams(sample_total, word_total);
     configure();
     finish_case("host_reset");
+
+    // Host resets with a counter read in flight, at each host cycle of its
+    // transfer. The read is dropped, and every later read returns its own
+    // counter, which no longer moves.
+    for (int point = 0; point < 8; point++) begin
+      @(negedge host_clk);
+      fork
+        access_now(1'b0, ADDR_CAND_QUEUED, '0, data, done);
+        begin
+          repeat (point) @(posedge host_clk);
+          #(3ns);
+          assert_resets(2);
+          reg_req = 1'b0;
+          #(RESET_MIN_NS * 1ns);
+          release_resets(2);
+        end
+      join
+      if (done && data !== counter_mem[2]) begin
+        error($sformatf("CAND_QUEUED read before the host reset at %0d: 0x%08x", point, data));
+      end
+      host_idle();
+      check_counters();
+    end
+    $display("host_reset: counter reads cut by the host reset at 8 points");
   endtask
 
   // Samples to just past the first record's burst
@@ -1344,6 +1462,28 @@ module winterset_tb;
     if (reg_irq !== 1'b0) error("reg_irq high after the overflow bit was cleared");
     expect_reg(ADDR_IRQ_STAT, 32'h4, '1, "discard bit left");
     $display("regs: candidate overflow and lock discards checked");
+
+    // Resets held off by test_mode. The reset windows stay closed, because
+    // both domains must go on as if no reset had come.
+    step_off_edge();
+    test_mode = 1'b1;
+    repeat (4) @(posedge host_clk);
+    #(1ns);
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    #(2 * RESET_MIN_NS * 1ns);
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    repeat (4) @(posedge host_clk);
+    #(1ns);
+    test_mode = 1'b0;
+    repeat (4) @(posedge host_clk);
+    check_config("resets in test mode");
+    expect_reg(ADDR_SEGMENTS,    32'd1,  '1, "resets in test mode");
+    expect_reg(ADDR_CAND_QUEUED, 32'd64, '1, "resets in test mode");
+    expect_reg(ADDR_IRQ_STAT,    32'h4,  '1, "resets in test mode");
+    expect_reg(ADDR_STATUS,      32'h2,  32'h3, "resets in test mode");
+    $display("regs: resets held off by test_mode");
   endtask
 
   // ==========================================================================
@@ -1380,7 +1520,7 @@ module winterset_tb;
       "iso":          test_case_run("iso");
       "sidelobe":     test_case_run("sidelobe");
       "boundary":     test_case_run("boundary");
-      "early":        test_case_run("early");
+      "early":        test_early();
       "noise":        test_case_run("noise");
       "gaps":         test_gaps();
       "backpressure": test_backpressure();
