@@ -31,7 +31,7 @@ flow run that covers it. Bench runs are named by their ``+test=`` value.
      - high
      - ``smp_valid`` pauses after a context opens, and its prefetch reads words of the previous segment.
      - The writer publishes its word count per slot, and a prefetch at or beyond it is held (spec 4.5).
-     - ``gaps``
+     - ``gaps``, which also pauses the sustained case for 4,000 to 5,000 cycles with every entry waiting
    * - DR-3
      - high
      - With ``res_ready`` low, a slot is released while its candidates wait, and is overwritten.
@@ -113,7 +113,7 @@ A second reading of the plan gave the cases below.
    * - R2-1
      - A tag change ends a segment while an open burst still needs words past its end, its prefetch is held forever and the ring stops.
      - Fixed in the specification. The missing words of an ended slot read as zero, so the burst runs to completion and its slot is released.
-     - ``early``
+     - ``early``, which also cuts three segments mid-word, overflows one segment's 64 candidates and sends a tag change into the skid register
    * - R2-2
      - A sidelobe larger than the true peak suppresses it and then fails the flag test.
      - Fixed. The start-flag test comes before thinning, so only aligned peaks suppress others.

@@ -410,6 +410,9 @@ carry ``20 * 4096 / 2300 = 35.6`` bursts per 4,096 cycles, 11% over the 32
 required. Sample bank demand is one write every four cycles and one read per
 issue, 2.25 accesses a cycle against 8 banks.
 
+In the sustained run at one sample a cycle, late prefetches cost fewer issue
+bubbles than there are queued candidates.
+
 The bench's sustained run prints ``FIGURE segment_cycles N``, the mean number
 of cycles between the first accepted samples of consecutive segments, and
 ``FIGURE bursts_per_segment N``, the mean number per segment of distinct
