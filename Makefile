@@ -203,7 +203,7 @@ layout-check: $(BUILD)/place.done
 
 # What CI runs on every landing
 ci:
-	$(signoff_run) -j $(THREADS) --only lock,design,bench,mutants
+	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) finish
 	python3 scripts/layout_gate.py $(BUILD)
 	$(MAKE) early

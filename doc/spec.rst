@@ -26,6 +26,19 @@ The sizing parameter ``LANES`` sets the number of lanes (planned 2, range
 1 to 3). The block has ``NCTX = 10 * LANES`` context entries and
 ``LANES + 1`` read and write ports on the context register file.
 
+The plan's estimate of about 115,000 cells is corrected to what synthesis
+gives. The counts at the slow corner are listed below, from run synth-01
+and the frozen RTL. ``LANES = 2`` comes nearest the plan and is the only
+value that carries 32 bursts a segment.
+
+=======  ==============================  ==========================
+LANES    Cells, first synthesis          Cells, frozen RTL
+=======  ==============================  ==========================
+1        72,476                          not synthesized
+2        127,071                         128,808
+3        200,039                         not synthesized
+=======  ==============================  ==========================
+
 2. Ports
 ========
 
