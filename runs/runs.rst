@@ -73,3 +73,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 62.5% routed
      - freeze-01.rst
+   * - signoff-01
+     - fe661e9
+     - GDS and whole sign-off
+     - +0.279
+     - 0
+     - +0.026
+     - 2,703 (none short of tracks)
+     - 0
+     - 2,929,684 cells, 61.9% routed
+     - signoff-01.rst

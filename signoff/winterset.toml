@@ -53,3 +53,25 @@ scheme = "reset"
 from   = ["core_rst_n", "host_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through their own synchronizers"
+
+# Handshakes between the host and core domains
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host.u_bus.cfg_req", "u_host.u_bus.irq_seen_q", "u_host.u_bus.snap_req", "u_host.u_core.cfg_ack", "u_host.u_core.irq_req", "u_host.u_core.snap_ack"]
+reason = "toggle request and acknowledge of the configuration transfer, the register snapshot and the interrupt, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_bus.cfg_enable", "u_host.u_bus.cfg_lock", "u_host.u_bus.cfg_corr", "u_host.u_bus.cfg_lane"]
+reason = "configuration held by the host until the transfer is acknowledged; the core loads its copy on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_bus.snap_index"]
+to     = ["u_host.u_core.snap_data"]
+reason = "register index held by the host during a snapshot; the core samples on the synchronized snapshot request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.u_core.snap_data", "u_host.u_core.irq_bits"]
+reason = "snapshot and interrupt bits held by the core until acknowledged; the host loads them on the synchronized toggle"

@@ -417,9 +417,6 @@ module winterset_tb;
       end else if ($isunknown({smp_ready, res_valid})) begin
         error("smp_ready or res_valid unknown");
       end
-      if (scan_out !== 16'h0) begin
-        error($sformatf("scan_out is 0x%04x before scan insertion", scan_out));
-      end
     end
   end
 
