@@ -119,3 +119,15 @@ max = 4096
 [[goal]]
 figure = "bench_bursts_per_segment"
 min = 32
+
+# Outline fixed at RTL freeze: 3,060 um by 2,354 um, a 1.3:1 rectangle that
+# holds the frozen netlist at 62% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7203240
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.29
+max = 1.31
