@@ -38,7 +38,11 @@ set_dont_use {
 # Design
 # ==========================================================================
 
-read_rtl -top winterset {*}$sources
+# Bits of unpacked arrays are named by their place in the flattened array,
+# last element first, as the sign-off's RTL reader names them. Named by
+# element (m[3][7], the default), 6,344 of 24,244 registers took the name
+# of another register there, and its rtl check failed (run signoff-01).
+read_rtl -top winterset -arrays bits {*}$sources
 set_reset_inputs {core_rst_n host_rst_n}
 
 # Registers keep their names and polarity until the outline is frozen, so
