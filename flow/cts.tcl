@@ -480,7 +480,8 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] [get_pins $sram_clo
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold [get_pins $sram_clocks]
 
-detailed_placement
+# Repair placed two gates in a bank channel in run signoff-01.
+channel_legalize
 check_placement
 global_connect
 

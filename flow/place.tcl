@@ -31,16 +31,6 @@ set block [ord::get_db_block]
 # The unit regions steer the first placement only. Kept through the
 # timing-driven placement, which then must add no buffers because these
 # join no group, they left 1.9 ns of negative setup slack in a trial.
-proc drop_regions {pattern} {
-  foreach region [[ord::get_db_block] getRegions] {
-    if {[string match $pattern [$region getName]]} {
-      foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-      }
-      odb::dbRegion_destroy $region
-    }
-  }
-}
 drop_regions unit_*
 
 # --------------------------------------------------------------------------
@@ -126,49 +116,6 @@ global_connect
 # --------------------------------------------------------------------------
 # Legalization
 # --------------------------------------------------------------------------
-
-# Other logic that repair put into a channel is moved out of its nearer
-# mouth before the last legalization, and the fences return around what is
-# left in the channels, so that it stays out. Fences around the banks' own
-# cells at this point pulled cells in and pushed others up to 1.5 mm away.
-proc channel_clear {} {
-  set block [ord::get_db_block]
-  foreach keepout [keepout_plan [macro_plan]] {
-    lassign $keepout kind box owners
-    if {$kind ne "channel"} {
-      continue
-    }
-    lassign [list [dbu [lindex $box 0]] [dbu [lindex $box 1]] [dbu [lindex $box 2]] [dbu [lindex $box 3]]] x1 y1 x2 y2
-    set moved 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [matches_any [$master getName] $::channel_cells]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x + [$master getWidth] <= $x1 || $x >= $x2 || $y + [$master getHeight] <= $y1 || $y >= $y2} {
-        continue
-      }
-      set cell_owners [bank_owners $inst]
-      set foreign [expr {[llength $cell_owners] == 0}]
-      foreach owner $cell_owners {
-        if {[lsearch -exact $owners $owner] < 0} {
-          set foreign 1
-        }
-      }
-      if {!$foreign} {
-        continue
-      }
-      if {$x - $x1 < $x2 - $x} {
-        $inst setLocation [expr {$x1 - [$master getWidth]}] $y
-      } else {
-        $inst setLocation $x2 $y
-      }
-      incr moved
-    }
-    puts "channel of [join $owners { and }]: $moved cells moved out"
-  }
-}
 
 channel_clear
 channel_fences [macro_plan] inside

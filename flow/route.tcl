@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/lib.tcl
 set_thread_count $threads
 
 # --------------------------------------------------------------------------
@@ -86,7 +87,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+channel_legalize
 global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
