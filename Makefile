@@ -6,7 +6,7 @@ include tools/flow.mk
 
 BUILD := build/winterset
 
-.PHONY: synth floorplan place bench eqcheck eqcheck-layout early layout-check ci signoff clean doc-image FORCE
+.PHONY: synth floorplan place bench eqcheck eqcheck-layout eqcheck-final early layout-check layout-check-routed ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
 # ==========================================================================
@@ -154,7 +154,7 @@ bench: $(BUILD)/bench/bench
 # ==========================================================================
 
 # The checker wants its inputs one folder below the job. eqcheck proves the
-# synthesized netlist, eqcheck-layout the last netlist of the layout.
+# synthesized netlist.
 eqcheck: $(BUILD)/eqcheck/proved
 eqcheck-layout: $(BUILD)/eqcheck_layout/proved
 
@@ -170,26 +170,38 @@ $(BUILD)/eqcheck/proved: $(BUILD)/eqcheck.sum
 	$(call equivalence,$(BUILD)/eqcheck,{})
 	cp $< $@
 
-# The layout netlist is compared with scan_en low. Its scan outputs, which
-# the RTL ties low, are taken off both sides. The placed, scan-stitched
-# netlist is the last one that the proof settles: the clock tree's copies of
-# the clock gates leave it without an answer (run signoff-01), and the
-# sign-off's own equiv check proves the final netlist against synthesis.
-layout_netlist := $(BUILD)/3_place.v
+# A layout netlist is compared with scan_en low. Its scan outputs, which
+# the RTL ties low, are taken off both sides. eqcheck-layout proves the
+# placed, scan-stitched netlist, eqcheck-final the netlist of the finished
+# layout.
+# $(call eqcheck_netlist,FOLDER,NETLIST)
+define eqcheck_netlist
+rm -rf $(1)
+mkdir -p $(1)/in
+sed -e '/^ *scan_out,$$$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(2) > $(1)/in/net.v
+cp -r $(BUILD)/stages $(1)/in/stages
+$(call reference,$(1)/in,$(rtl_files),scan_out)
+$(call equivalence,$(1),{scan_en: 0})
+endef
 
 $(BUILD)/3_place.v: $(BUILD)/place.done ;
+$(BUILD)/final.v: $(BUILD)/finish.done ;
 
-$(BUILD)/eqcheck_layout.sum: $(layout_netlist) FORCE
-	$(call stamp,$@,$(rtl_files) $(layout_netlist) tools/eqcheck.yaml)
+$(BUILD)/eqcheck_layout.sum: $(BUILD)/3_place.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/3_place.v tools/eqcheck.yaml)
 
 $(BUILD)/eqcheck_layout/proved: $(BUILD)/eqcheck_layout.sum
-	rm -rf $(BUILD)/eqcheck_layout
-	mkdir -p $(BUILD)/eqcheck_layout/in
-	sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(layout_netlist) > $(BUILD)/eqcheck_layout/in/net.v
-	cp -r $(BUILD)/stages $(BUILD)/eqcheck_layout/in/stages
-	$(call reference,$(BUILD)/eqcheck_layout/in,$(rtl_files),scan_out)
-	$(call equivalence,$(BUILD)/eqcheck_layout,{scan_en: 0})
+	$(call eqcheck_netlist,$(BUILD)/eqcheck_layout,$(BUILD)/3_place.v)
 	cp $< $@
+
+$(BUILD)/eqcheck_final.sum: $(BUILD)/final.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/final.v tools/eqcheck.yaml)
+
+$(BUILD)/eqcheck_final/proved: $(BUILD)/eqcheck_final.sum
+	$(call eqcheck_netlist,$(BUILD)/eqcheck_final,$(BUILD)/final.v)
+	cp $< $@
+
+eqcheck-final: $(BUILD)/eqcheck_final/proved
 
 # ==========================================================================
 # Checks
@@ -200,9 +212,13 @@ placed_def := $(BUILD)/3_place.def
 early: $(BUILD)/place.done
 	$(signoff_run) --early $(placed_def)
 
-# The project's own check of the placed design against the floorplan
+# The project's own check of the layout against the floorplan, placed and
+# routed
 layout-check: $(BUILD)/place.done
 	$(call layout,scripts/check_layout.tcl,$(BUILD)/check_layout.log)
+
+layout-check-routed: $(BUILD)/finish.done
+	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=routed $(call layout,scripts/check_layout.tcl,$(BUILD)/check_layout_routed.log)
 
 # What CI runs on every landing
 ci:
@@ -213,12 +229,22 @@ ci:
 	$(MAKE) layout-check
 	$(MAKE) eqcheck-layout
 
-# Sign-off from a clean build folder, then the project's own checks
+# Sign-off from a clean build folder, then the project's own checks. Each
+# check runs whatever the others give, and the target fails at the end if
+# any of them failed.
+project_checks := clock-report xcheck scan-check layout-check-routed eqcheck-final
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	$(signoff_run) -j $(THREADS)
-	$(MAKE) clock-report xcheck scan-check
+	@failed=""; \
+	$(signoff_run) -j $(THREADS) || failed="$$failed sign-off"; \
+	for check in $(project_checks); do \
+	  echo "==== $$check"; \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off and project checks passed"
 
 clean:
 	rm -rf $(BUILD)
