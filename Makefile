@@ -178,7 +178,7 @@ $(BUILD)/eqcheck/proved: $(BUILD)/eqcheck.sum
 define eqcheck_netlist
 rm -rf $(1)
 mkdir -p $(1)/in
-sed -e '/^ *scan_out,$$$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(2) > $(1)/in/net.v
+sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(2) > $(1)/in/net.v
 cp -r $(BUILD)/stages $(1)/in/stages
 $(call reference,$(1)/in,$(rtl_files),scan_out)
 $(call equivalence,$(1),{scan_en: 0})
@@ -232,7 +232,7 @@ ci:
 # Sign-off from a clean build folder, then the project's own checks. Each
 # check runs whatever the others give, and the target fails at the end if
 # any of them failed.
-project_checks := clock-report xcheck scan-check layout-check-routed eqcheck-final
+project_checks := clock-report timing-paths xcheck scan-check layout-check-routed eqcheck-final
 
 signoff:
 	rm -rf $(BUILD)
