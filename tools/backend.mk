@@ -1,5 +1,5 @@
 # ==========================================================================
-# backend.mk  Clock tree, routing, finishing, GDS and clock report
+# backend.mk  Clock tree, routing, finishing, GDS and timing reports
 # ==========================================================================
 
 # Included by the Makefile after its placement rules, since the rules below
@@ -15,7 +15,13 @@ clock_run = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) laypnr -exit -no_splash -threads $
 clock_modes   := func shift
 clock_corners := slow typ fast
 
-.PHONY: cts route finish gds clock-report
+# $(call paths_run,MODE,CORNER,REPORT,LOG)
+paths_run = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_REPORT=$(3) laypnr -exit -no_splash -threads $(THREADS) -log $(4) scripts/timing_paths.tcl > /dev/null
+
+# Hold at the fast corner in both modes, the loop's setup at the slow one
+path_runs := func:fast shift:fast func:slow
+
+.PHONY: cts route finish gds clock-report timing-paths
 
 # ==========================================================================
 # Stages
@@ -67,5 +73,26 @@ clock-report: $(BUILD)/finish.done
 	    if $(call clock_run,$$mode,$$corner,$$log); then :; else failed=$$((failed + 1)); fi; \
 	    grep -h -e '^core_clk' -e '^host_clk' -e '^  ' -e '^clock slew' -e '^FAULT' -e '^CLOCK REPORT' $$log; \
 	  done; \
+	done; \
+	test $$failed -eq 0
+
+# ==========================================================================
+# Timing paths
+# ==========================================================================
+
+# Each corner's report joins its modes in the order of path_runs. Every run
+# goes ahead after a failed one, and the target then fails.
+timing-paths: $(BUILD)/finish.done
+	@failed=0; \
+	for run in $(path_runs); do rm -f $(BUILD)/timing_paths_$${run#*:}.txt; done; \
+	for run in $(path_runs); do \
+	  mode=$${run%:*}; \
+	  corner=$${run#*:}; \
+	  part=$(BUILD)/timing_paths_$${mode}_$${corner}.txt; \
+	  log=$(BUILD)/timing_paths_$${mode}_$${corner}.log; \
+	  rm -f $$part; \
+	  if $(call paths_run,$$mode,$$corner,$$part,$$log); then :; else failed=$$((failed + 1)); fi; \
+	  if [ -f $$part ]; then cat $$part >> $(BUILD)/timing_paths_$$corner.txt; else echo "timing-paths: no report from $$mode $$corner, see $$log"; fi; \
+	  grep -h -e '^FAULT' -e '^TIMING PATHS' $$log; \
 	done; \
 	test $$failed -eq 0
