@@ -6,84 +6,382 @@
 Winterset-BSD interfaces
 =========================
 
-1. Sample stream
+1. Ports
+========
+
+The block has two clock domains. The sample stream and the result stream
+run on ``core_clk``, and the register port runs on ``host_clk``, which is
+asynchronous to it (block specification, section 3.1). Every functional
+output is driven from a register. Inputs are sampled and outputs change at
+the rising edge of their clock. The ports are listed below, with the value
+of each output while its domain is in reset.
+
+==============  ===  =====  ==============  ======  ========  ===============================
+Port            Dir  Width  Clock           Edge    In reset  Function
+==============  ===  =====  ==============  ======  ========  ===============================
+core_clk        in   1                                        core clock
+core_rst_n      in   1                      async             core reset, active low
+smp_valid       in   1      core_clk        rising            sample valid
+smp_ready       out  1      core_clk        rising  0         sample ready
+smp_data        in   16     core_clk        rising            sample
+smp_tag         in   12     core_clk        rising            stream tag of the sample
+res_valid       out  1      core_clk        rising  0         result word valid
+res_ready       in   1      core_clk        rising            result word ready
+res_data        out  32     core_clk        rising  0         result word
+host_clk        in   1                                        host clock
+host_rst_n      in   1                      async             host reset, active low
+reg_req         in   1      host_clk        rising            register request
+reg_ack         out  1      host_clk        rising  0         register acknowledge
+reg_write       in   1      host_clk        rising            1 for a write, 0 for a read
+reg_addr        in   8      host_clk        rising            register word address
+reg_wdata       in   32     host_clk        rising            write data
+reg_rdata       out  32     host_clk        rising  0         read data
+reg_irq         out  1      host_clk        rising  0         interrupt, active high level
+test_mode       in   1      static                            scan test mode
+scan_en         in   1      both            rising            scan shift enable
+scan_in         in   16     both            rising            scan chain inputs
+scan_out        out  16     both            rising            scan chain outputs
+==============  ===  =====  ==============  ======  ========  ===============================
+
+The modes and the scan chains are described in the block specification,
+section 3.3. In the netlist, where the chains are stitched, each bit of
+``scan_out`` follows the last flip-flop of its chain and carries no meaning
+in functional use.
+
+2. Sample stream
 ================
 
-The sample stream carries one 16-bit sample a cycle on ``core_clk``. A sample
-moves in each cycle in which ``smp_valid`` and ``smp_ready`` are both high.
-``smp_data[15:8]`` is the in-phase part and ``smp_data[7:0]`` the quadrature
-part, both two's complement. ``smp_tag`` names the channel of the sample.
+A sample moves at each rising edge of ``core_clk`` at which ``smp_valid``
+and ``smp_ready`` are both high. ``smp_data[15:8]`` is the in-phase part
+and ``smp_data[7:0]`` the quadrature part, both 8-bit two's complement, and
+``smp_tag`` names the channel of the sample. The sender must not wait for
+``smp_ready`` before it raises ``smp_valid``, and must hold ``smp_data`` and
+``smp_tag`` while ``smp_valid`` is high and ``smp_ready`` low. The block
+raises ``smp_ready`` without waiting for ``smp_valid``.
 
-The block starts a new segment with the first sample after the core is
-enabled, after every 4,096th sample of a segment, and with every sample whose
-tag differs from that of the sample before it. The outcomes at the stream are
-listed below.
+Samples are gathered into segments of one tag (block specification, sections
+4.1 and 4.2). ``smp_valid`` may pause for any number of cycles. A burst whose
+samples have not arrived yet waits for them, and its record is the same as
+without the pause.
 
-=============================================  ===========================================================
-Situation                                      Outcome
-=============================================  ===========================================================
-Core in reset, or CTRL.enable low              ``smp_ready`` is low.
-Four slots busy and the current one full       ``smp_ready`` is low until a slot is released.
-Tag change while no slot is free               The sample is taken into a holding register, and
-                                               ``smp_ready`` falls in the next cycle.
-Tag change and the 4,096th sample coincide     The old segment is complete; the new one starts. It is not
-                                               counted as an early end.
-``smp_valid`` pauses                           Any length is allowed. Contexts wait for the words that they
-                                               need, and results stay bit-exact.
-=============================================  ===========================================================
+``smp_ready`` is high unless one of the conditions below holds.
 
-2. Result stream
+==================================================  ====================================================
+Condition                                           ``smp_ready``
+==================================================  ====================================================
+Core in reset                                       low
+``CTRL.enable`` clear in the core copy              low from the second cycle after the core loads
+(``STATUS[1]`` reads 0)                             the set
+All four segment slots busy and the current         low until a slot is released
+segment holds 4,096 samples
+A sample with a new tag taken while no slot is      low from the next cycle while the sample waits in the
+free                                                skid register, until a slot is released and the
+                                                    sample starts its segment
+==================================================  ====================================================
+
+3. Result stream
 ================
 
-The result stream carries 32-bit words on ``core_clk`` under the same
-valid/ready rule. Records of 22 words are sent whole, in the order in which
-their bursts were opened, which is segment order and, within a segment, the
-order in which the correlator found them. The record format is given in the
-specification, section 4.8. ``res_ready`` may be held low for any time. The
-ring then fills, no new context opens, the slots stay busy, and finally
-``smp_ready`` falls. No record is lost.
+3.1 Transfer
+------------
 
-3. Register port
+A result word moves at each rising edge of ``core_clk`` at which
+``res_valid`` and ``res_ready`` are both high. ``res_valid`` never waits for
+``res_ready``, and ``res_data`` is held while ``res_valid`` is high and
+``res_ready`` is low. ``res_ready`` may be held low for any time, and no
+record is lost.
+
+A record is 22 words. It is sent only when complete, that is when its burst
+has closed with status 1 (block specification, section 4.6), and records of
+bursts discarded with status 2 or 3 are never sent. Records are never
+interleaved, and they are sent in the order in which their contexts were
+opened, which is segment order and, within a segment, the order in which
+the correlator queued the candidates. ``res_valid`` can be low between any
+two words of one record, and the stream has no framing signal, so the
+receiver counts words. The first word after the core reset and every 22nd
+word after it is a header.
+
+3.2 Record format
+-----------------
+
+The words of a record are listed below in the order in which they are sent.
+
+=======  ==========================================================
+Word     Content
+=======  ==========================================================
+0        header
+1 to 7   hard decisions: decision ``j`` is bit ``j mod 32`` of word
+         ``1 + j / 32``
+8 to 21  reliabilities: reliability ``j`` is bits
+         ``[2 (j mod 16) + 1 : 2 (j mod 16)]`` of word ``8 + j / 16``
+=======  ==========================================================
+
+Decisions and reliabilities are numbered ``j = 0`` to 223 from training
+symbol 0 of the burst. The hard decision is the NRZI-decoded bit, and the
+reliability a 2-bit unsigned value, as the block specification, section
+4.6, defines them. The header fields are shown below.
+
+=======  ======  ==============================================================
+Bits     Name    Content
+=======  ======  ==============================================================
+11:0     pos     candidate position ``s``, the sample index in the segment of
+                 the first sample of training symbol 0 (64 to 3,135)
+23:12    tag     ``smp_tag`` of the segment
+31:24    dopp    final Doppler, ``omega[15:8]`` of the context, in 2^-8 turn
+                 per symbol modulo one turn
+=======  ======  ==============================================================
+
+4. Register port
 ================
 
-The register port runs on ``host_clk``. The host holds ``reg_req`` high with
-``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is
-high. An access completes in the cycle in which both are high, and
-``reg_rdata`` is valid in that cycle. ``reg_ack`` is high for one cycle for
-each access; the host may keep ``reg_req`` high for the next access.
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata``, and holds all four until it samples ``reg_ack`` high. The
+block raises ``reg_ack`` for exactly one ``host_clk`` cycle for each access.
+The access completes at the rising edge at which ``reg_req`` and
+``reg_ack`` are both high, and for a read ``reg_rdata`` is valid in that
+cycle. In the acknowledge of a write ``reg_rdata`` carries no meaning.
 
-The outcomes where requests meet on one register or resource are listed below.
+In the cycle after the acknowledge the host either presents its next access
+with ``reg_req`` still high, or lowers ``reg_req``. A request that is still
+high in that cycle is a new access. For a register that the host domain
+holds, ``reg_ack`` is high in the cycle after the one in which the request
+is presented, so accesses can follow each other every second cycle. A status
+or counter register is read through a snapshot taken in the core domain, and
+its acknowledge waits for that handshake, which takes a few cycles of each
+clock.
 
-==================================================  ======================================================
-Situation                                           Outcome
-==================================================  ======================================================
-Access to a status or counter register while the    Not acknowledged until the core leaves reset.
-core is in reset
-Access to a configuration register while the core   Acknowledged. The value is sent to the core after its
-is in reset                                         reset ends.
-Write to a configuration register during a          Acknowledged when the running transfer has finished,
-transfer to the core                                then a new transfer of the whole set follows.
-Write of 1 to an IRQ_STAT bit in the cycle in       The event wins, so the bit stays set.
-which its event occurs
-Read of a counter while it counts                   The value at the core-domain snapshot taken for this
-                                                    read.
-Access while the host is in reset                   Not acknowledged.
-==================================================  ======================================================
+``reg_irq`` is high while any bit of ``IRQ_STAT`` is set whose bit in
+``IRQ_EN`` is set. It follows them one ``host_clk`` cycle later.
 
-4. Resources inside the block
-=============================
+5. Registers
+============
 
-Some requests inside the block meet on one resource. The order is fixed as
-listed below, so that results do not depend on it.
+5.1 Register map
+----------------
 
-==============================================  ========================================================
-Resource                                        Order
-==============================================  ========================================================
-Sample bank, writer and prefetch in one cycle   The writer first, then the prefetch that has waited
-                                                longest.
-Candidate SRAM, push and pop in one cycle       The push first; the pop is retried.
-Result ring, write and drain read in one cycle  The write first; the drain waits.
-Context entry, two write ports in one cycle     Never occurs: an entry is in at most one lane, and the
-                                                scheduler writes only entries that are not in a lane.
-Context read in the cycle after its write-back  Returns the written-back context, through the bypass.
-==============================================  ========================================================
+``reg_addr`` is a word address. The registers are listed below. Reads of
+addresses that are not listed return zero, and writes to them are
+acknowledged and ignored.
+
+====  ===========  ======  ==========  ===================================================
+Addr  Name         Access  Reset       Side effects
+====  ===========  ======  ==========  ===================================================
+0x00  ID           RO      0x57530001  none
+0x01  CTRL         RW      0x00000000  a write starts a configuration transfer
+0x02  CORR_CFG     RW      0x01000C18  a write starts a configuration transfer
+0x03  LANE_CFG     RW      0x00762483  a write starts a configuration transfer
+0x04  LOCK_CFG     RW      0x002800A0  a write starts a configuration transfer
+0x05  IRQ_EN       RW      0x00000000  none
+0x06  IRQ_STAT     W1C     0x00000000  writing 1 clears a bit
+0x08  SEGMENTS     RO      0x00000000  a read takes a snapshot in the core domain
+0x09  EARLY_ENDS   RO      0x00000000  a read takes a snapshot in the core domain
+0x0A  CAND_QUEUED  RO      0x00000000  a read takes a snapshot in the core domain
+0x0B  CAND_DROP    RO      0x00000000  a read takes a snapshot in the core domain
+0x0C  REC_SENT     RO      0x00000000  a read takes a snapshot in the core domain
+0x0D  REC_FLAG     RO      0x00000000  a read takes a snapshot in the core domain
+0x0E  REC_LOCK     RO      0x00000000  a read takes a snapshot in the core domain
+0x0F  BUBBLES      RO      0x00000000  a read takes a snapshot in the core domain
+0x10  BYPASS_L0P0  RO      0x00000000  a read takes a snapshot in the core domain
+0x11  BYPASS_L0P1  RO      0x00000000  a read takes a snapshot in the core domain
+0x12  BYPASS_L0P2  RO      0x00000000  a read takes a snapshot in the core domain
+0x13  BYPASS_L1P0  RO      0x00000000  a read takes a snapshot in the core domain
+0x14  BYPASS_L1P1  RO      0x00000000  a read takes a snapshot in the core domain
+0x15  BYPASS_L1P2  RO      0x00000000  a read takes a snapshot in the core domain
+0x16  STATUS       RO      0x00000000  a read takes a snapshot in the core domain
+====  ===========  ======  ==========  ===================================================
+
+Registers 0x00 to 0x06 are held in the host domain and cleared by the host
+reset. Registers 0x08 to 0x16 are held in the core domain and cleared by the
+core reset. Writes to RO registers are acknowledged and ignored.
+
+5.2 Configuration and interrupt fields
+--------------------------------------
+
+The fields of the host-domain registers are listed below. Bits that are not
+listed read zero and ignore writes.
+
+===========  =====  ============  ======  ==========  ==============================================
+Register     Bits   Field         Access  Reset       Meaning
+===========  =====  ============  ======  ==========  ==============================================
+ID           31:0   id            RO      0x57530001  block identifier
+CTRL         0      enable        RW      0           the core accepts samples
+CORR_CFG     7:0    thresh        RW      0x18        peak threshold over the floor, 1/8 steps
+CORR_CFG     13:8   flag_share    RW      0x0C        start-flag share of the peak, 1/64 steps
+CORR_CFG     31:16  floor_init    RW      0x0100      noise floor at each segment start
+LANE_CFG     3:0    kp            RW      0x3         phase loop, proportional shift
+LANE_CFG     7:4    ki            RW      0x8         phase loop, integral shift
+LANE_CFG     11:8   kt            RW      0x4         timing loop shift
+LANE_CFG     15:12  kp_acq        RW      0x2         proportional shift for the first 24 issues
+LANE_CFG     19:16  ki_acq        RW      0x6         integral shift for the first 24 issues
+LANE_CFG     23:20  rel_shift     RW      0x7         reliability shift
+LANE_CFG     27:24  flag_max_err  RW      0x0         start-flag bit errors allowed
+LOCK_CFG     10:0   lock_min      RW      0x0A0       lock metric below which a burst is dropped
+LOCK_CFG     23:16  lock_start    RW      0x28        first issue of the lock test
+IRQ_EN       2:0    enable        RW      0x0         interrupt enables, bits as in IRQ_STAT
+IRQ_STAT     0      overflow      W1C     0           a candidate was dropped by overflow
+IRQ_STAT     1      early_end     W1C     0           a segment ended early on a tag change
+IRQ_STAT     2      discard       W1C     0           a record was discarded (status 2 or 3)
+===========  =====  ============  ======  ==========  ==============================================
+
+The use of each configuration field is defined in the block specification,
+sections 4.3 and 4.6. ``CTRL``, ``CORR_CFG``, ``LANE_CFG`` and ``LOCK_CFG``
+form one set, which the host domain holds. A write to any of them, whatever
+its value, starts a transfer of the whole set to the core, which loads every
+field in one ``core_clk`` cycle. The new values apply from that cycle, to
+segments and bursts in progress as well.
+
+An event sets its ``IRQ_STAT`` bit whatever ``IRQ_EN`` holds. The events
+reach the host domain through a handshake, a few cycles of each clock after
+they occur. Events that occur while a handshake is in flight are collected
+and set with the next one, so none is lost while both domains are out of
+reset.
+
+5.3 Counters and status
+-----------------------
+
+The core-domain registers are listed below. Every counter is 32 bits wide,
+wraps, and is cleared only by the core reset.
+
+===========  ==============================================================
+Register     Content
+===========  ==============================================================
+SEGMENTS     segments started
+EARLY_ENDS   segments ended early by a tag change
+CAND_QUEUED  candidates queued
+CAND_DROP    candidates dropped because 64 were queued in the segment
+REC_SENT     records sent, counted at the transfer of their last word
+REC_FLAG     records discarded on the start flag (status 2)
+REC_LOCK     records discarded on loss of lock (status 3)
+BUBBLES      issues lost to a late prefetch, up to ``LANES`` a cycle
+BYPASS_LlPp  reads by lane ``l`` that took a staged write of port ``p``
+             in the cycle after it (block specification, section 4.7)
+STATUS       [1] ``enable`` as held by the core, [5:2] busy segment slots
+             with bit ``2 + z`` for slot ``z``, other bits zero
+===========  ==============================================================
+
+Register file ports 0 to ``LANES - 1`` belong to the lanes and port
+``LANES`` to the scheduler. Bypass counters exist for lanes 0 and 1 and
+ports 0 to 2 where those are built. With ``LANES = 1`` the lane 1 counters
+and ``BYPASS_L0P2`` read zero, and with ``LANES = 3`` reads by lane 2 and
+writes of port 3 are not counted.
+
+6. Resets
+=========
+
+6.1 Assertion and release
+-------------------------
+
+``core_rst_n`` and ``host_rst_n`` are asynchronous and active low. Each
+reset is asserted at once, asynchronously, in both clock domains, and
+released through two-stage synchronizers, one in each domain, so that either
+reset clears both ends of every crossing. The timing of each reset is given
+below.
+
+==============  ===========  ====================================================
+Reset           Min. length  Release
+==============  ===========  ====================================================
+``core_rst_n``  80 ns        core logic on the second ``core_clk`` edge after the
+                             pin rises, the host end of the crossings on the
+                             second ``host_clk`` edge
+``host_rst_n``  80 ns        host logic on the second ``host_clk`` edge after the
+                             pin rises, the core end of the crossings on the
+                             second ``core_clk`` edge
+==============  ===========  ====================================================
+
+The minimum length is four ``host_clk`` periods. The clocks need not run
+while a reset is low, but both must run for a release to complete. While
+``test_mode`` is high, neither reset pin has any effect and both domains run
+as if no reset were asserted. The resets may be asserted together, as at
+power-up, and may be released in either order.
+
+6.2 Each reset alone
+--------------------
+
+The effect of each reset asserted alone is listed below.
+
+======================================  =====================================  =====================================
+Item                                    ``core_rst_n`` alone                   ``host_rst_n`` alone
+======================================  =====================================  =====================================
+Core registers, counters and STATUS     cleared                                kept, and the core keeps running
+Core copy of the configuration          reset values, ``enable`` clear         kept until the default set arrives
+SRAM contents                           kept, never read before written again  kept
+``smp_ready``, ``res_valid``,           0                                      unaffected
+``res_data``
+Samples of open segments, records       lost, and a record cut short on the    unaffected, records keep draining
+in the ring                             stream is not completed
+Host registers 0x00 to 0x06             kept                                   reset values
+``reg_ack``, ``reg_rdata``,             unaffected                             0
+``reg_irq``
+Handshakes of every crossing            cleared at both ends                   cleared at both ends
+Interrupt events not yet in             lost                                   lost
+``IRQ_STAT``
+After the release                       the host domain sends the whole        the host domain sends the default
+                                        set, and the core starts when it       set, which clears ``enable`` in the
+                                        has arrived                            core, so ``smp_ready`` falls
+======================================  =====================================  =====================================
+
+A receiver of the result stream drops a record that a core reset cut short
+and counts the next word as a header.
+
+7. Requests that meet
+=====================
+
+The outcomes where requests can meet on one register or resource are
+listed below. Where the table says that the order is free, every order
+gives the same results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Situation
+     - Outcome
+   * - A write to a configuration register while a transfer of the set to
+       the core is running
+     - The write is acknowledged when the running transfer has finished,
+       and a transfer of the whole new set follows. Reads of these
+       registers do not wait.
+   * - A write of 1 to an ``IRQ_STAT`` bit in the ``host_clk`` cycle in
+       which its event arrives
+     - The event wins, and the bit stays set.
+   * - An event whose ``IRQ_STAT`` bit is already set
+     - The bit stays set. Its counter counts every event.
+   * - A read of a counter while it counts
+     - The value held in the ``core_clk`` cycle in which the snapshot is
+       taken, which lies between the request and the acknowledge. Each read
+       is a snapshot of its own, so no two registers are read at one
+       instant.
+   * - An access to a status or counter register while the core is in
+       reset
+     - Not acknowledged until the core has left reset. A read is then
+       answered from a snapshot taken after the release.
+   * - An access to a host-domain register while the core is in reset
+     - Acknowledged. A configuration written during the reset is sent to
+       the core after its release.
+   * - Any access while the host is in reset
+     - Not acknowledged. An access that was not acknowledged before
+       ``host_rst_n`` fell is dropped, and the host must present it again.
+   * - A request presented in the first cycle after a reset ends
+     - Held until its logic has left reset (section 6.1), then
+       acknowledged as usual.
+   * - ``smp_valid`` low while ``res_ready`` is low
+     - The order is free. The two streams are independent until the ring is
+       full. No new context opens then, the slots of segments with waiting
+       candidates stay busy, and ``smp_ready`` falls once all four slots are
+       busy. No sample or word is lost or repeated.
+   * - ``CTRL.enable`` cleared while samples flow
+     - ``smp_ready`` falls as section 2 states. The open segment stays open.
+       Contexts whose samples have arrived run to their end and their
+       records are sent, and a context that needs later samples waits for
+       them. When ``enable`` is set again, the next sample continues that
+       segment unless its tag differs or the segment is full.
+   * - A sample with a new tag that is also the first after 4,096 samples
+     - One new segment starts, and it is not counted as an early end.
+   * - A sample with a new tag before the segment holds 4,096 samples,
+       while no slot is free
+     - The old segment is ended and counted as an early end at once, and
+       the sample waits in the skid register (section 2).
+   * - Requests inside the block on one sample bank, the candidate SRAM,
+       the result ring or a context entry
+     - Ordered as the block specification, sections 4.5, 4.7, 4.8 and 8.2,
+       states. The order changes no record.

@@ -42,40 +42,8 @@ LANES    Cells, first synthesis          Cells, frozen RTL
 2. Ports
 ========
 
-All ports are listed below. Budgets are given against the mean clock
-arrival at the registers.
-
-==============  =====  ======  ==========  ========================================
-Port            Dir    Width   Clock       Function
-==============  =====  ======  ==========  ========================================
-core_clk        in     1                   core clock, 125 MHz, southwest corner
-core_rst_n      in     1       async       core reset, active low
-smp_valid       in     1       core_clk    sample valid
-smp_ready       out    1       core_clk    sample ready
-smp_data        in     16      core_clk    sample, I in [15:8], Q in [7:0]
-smp_tag         in     12      core_clk    stream tag of the sample
-res_valid       out    1       core_clk    result word valid
-res_ready       in     1       core_clk    result word ready
-res_data        out    32      core_clk    result word
-host_clk        in     1                   host clock, 50 MHz
-host_rst_n      in     1       async       host reset, active low
-reg_req         in     1       host_clk    register request
-reg_ack         out    1       host_clk    register acknowledge
-reg_write       in     1       host_clk    1 for a write
-reg_addr        in     8       host_clk    register index
-reg_wdata       in     32      host_clk    write data
-reg_rdata       out    32      host_clk    read data, valid with reg_ack
-reg_irq         out    1       host_clk    interrupt, active high level
-test_mode       in     1       static      scan test mode
-scan_en         in     1       both        scan shift enable
-scan_in         in     16      both        scan chain inputs
-scan_out        out    16      both        scan chain outputs
-==============  =====  ======  ==========  ========================================
-
-Both streams follow the valid/ready rule. A word moves in each cycle in which
-valid and ready are both high. Valid never waits for ready, and data is held
-while valid is high and ready is low. ``smp_ready`` and ``res_valid`` are
-register outputs.
+The ports are specified in the interface document (``doc/interface.rst``),
+section 1.
 
 3. Clocks, resets and modes
 ===========================
@@ -99,37 +67,18 @@ wrapper (two flip-flops) and is bounded in the constraints by
 3.2 Resets
 ----------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Each is also passed into the other domain
-through a second synchronizer with asynchronous assertion, so that either
-reset clears both ends of every crossing.
-
-The minimum length of each reset is 4 host_clk periods (80 ns). This covers
-the two synchronizer stages of each domain and the slower clock.
-
-A core reset alone clears every core register, the result stream, the
-sample stream and the core copy of the configuration. SRAM contents are not
-cleared and are never read before they are written again. While the core is
-in reset, ``smp_ready`` and ``res_valid`` are low. The host registers keep
-their values. A register access to a core-owned register (status and
-counters, section 7) is acknowledged only once the core has left reset.
-After the core reset ends, the host side sends the whole configuration
-again, and the core starts only when that transfer has completed.
-
-A host reset alone returns every host register to its default and clears
-the host end of every crossing. The core keeps its current copy of the
-configuration and keeps running until the default configuration has been
-sent, after the host reset ends. ``reg_ack`` is low during a host reset.
+The resets are specified in the interface document, section 6.
 
 3.3 Modes
 ---------
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode
-both are high, both clocks run at 25 MHz, and ``test_mode`` holds both reset
-synchronizers inactive. Full scan uses 16 chains. Chains 0 to 14 are on
-``core_clk`` and chain 15 is on ``host_clk``. The scan ports are declared in
-the RTL with ``scan_out`` tied low. The flow replaces the flip-flops with
-scan flip-flops and stitches the chains after the first global placement.
+both are high, both clocks run at 25 MHz, and the resets are held off
+(interface document, section 6.1). Full scan uses 16 chains. Chains 0 to 14
+are on ``core_clk`` and chain 15 is on ``host_clk``. The scan ports are
+declared in the RTL with ``scan_out`` tied low. The flow replaces the
+flip-flops with scan flip-flops and stitches the chains after the first
+global placement.
 
 Every clock gate is a ``clock_gate`` wrapper on ``sg13g2_slgcp_1`` whose
 test enable is driven by ``scan_en``.
@@ -165,10 +114,9 @@ its 1,024th word.
 A slot is busy from its first sample until it is released. A slot is released
 when the correlator has finished its segment and no candidate of that slot
 is queued or open. The writer takes the free slot with the lowest index.
-``smp_ready`` is high when the current segment can take another sample or a
-free slot exists. A sample that starts a new segment by a tag change while
-no slot is free is held in a one-sample skid register, and ``smp_ready``
-falls in the next cycle.
+A sample that starts a new segment by a tag change while no slot is free is
+held in a one-sample skid register. ``smp_ready`` follows the interface
+document, section 2.
 
 4.3 Sync correlator
 -------------------
@@ -393,26 +341,14 @@ entry that is in a lane.
 4.8 Result packer
 -----------------
 
-A record is 22 words of 32 bits, sent in this order: the header, 7 words of
-hard bits and 14 words of reliabilities. Hard bit ``j`` is bit ``j mod 32``
-of hard word ``j / 32``. Reliability ``j`` is bits ``[2 (j mod 16) + 1 :
-2 (j mod 16)]`` of reliability word ``j / 16``. The header is shown below.
-
-=======  ======  =============================================
-Bits     Name    Content
-=======  ======  =============================================
-11:0     pos     candidate position ``s``
-23:12    tag     segment tag
-31:24    dopp    final Doppler, ``omega[15:8]``
-=======  ======  =============================================
+The record format is given in the interface document, section 3.2.
 
 The ring in the two 512x32 SRAMs holds 32 record slots of 32 words; slot
 ``v`` is in SRAM ``v[0]`` at rows ``(v >> 1) * 32`` to ``(v >> 1) * 32 +
 31``. A slot is reserved at open, in opening order, and no context is opened
-while all slots are reserved. Records are drained in opening order; a
-discarded record is freed without output, and ``res_valid`` rises only for
-the header of a complete record. Ring writes take priority over the drain
-read.
+while all slots are reserved. A slot is drained once its record is
+complete, in the order of reservation, and the slot of a discarded record is
+freed without output. Ring writes take priority over the drain read.
 
 5. Throughput
 =============
@@ -446,53 +382,12 @@ to about plus or minus 4,500 Hz.
 6. Configuration
 ================
 
-Configuration is owned by the host domain and copied into the core by a
-handshake transfer of the whole set. Fields and defaults are in section 7.
+Configuration is specified in the interface document, section 5.2.
 
 7. Registers
 ============
 
-``reg_addr`` is a word index. Reads of unlisted addresses return zero, and
-writes to them are ignored. All registers are listed below.
-
-====  ===========  ====  ==========  ==============================================
-Addr  Name         Type  Reset       Fields
-====  ===========  ====  ==========  ==============================================
-0x00  ID           RO    0x57530001  block identifier
-0x01  CTRL         RW    0x00000000  [0] enable
-0x02  CORR_CFG     RW    0x01000C18  [7:0] thresh (1/8), [13:8] flag_share (1/64), [31:16] floor_init
-0x03  LANE_CFG     RW    0x00762483  [3:0] kp, [7:4] ki, [11:8] kt, [15:12] kp_acq, [19:16] ki_acq, [23:20] rel_shift, [27:24] flag_max_err
-0x04  LOCK_CFG     RW    0x002800A0  [10:0] lock_min, [23:16] lock_start
-0x05  IRQ_EN       RW    0x00000000  interrupt enables, bits as IRQ_STAT
-0x06  IRQ_STAT     W1C   0x00000000  [0] candidate overflow, [1] early segment end, [2] record discarded
-0x08  SEGMENTS     RO    0           segments started
-0x09  EARLY_ENDS   RO    0           segments ended early by a tag change
-0x0A  CAND_QUEUED  RO    0           candidates queued
-0x0B  CAND_DROP    RO    0           candidates dropped by overflow
-0x0C  REC_SENT     RO    0           records sent
-0x0D  REC_FLAG     RO    0           records discarded on the start flag
-0x0E  REC_LOCK     RO    0           records discarded on loss of lock
-0x0F  BUBBLES      RO    0           issues lost to a late prefetch
-0x10  BYPASS_L0P0  RO    0           reads by lane 0 in the cycle after a write on port 0
-0x11  BYPASS_L0P1  RO    0           ... lane 0 after port 1
-0x12  BYPASS_L0P2  RO    0           ... lane 0 after port 2
-0x13  BYPASS_L1P0  RO    0           ... lane 1 after port 0
-0x14  BYPASS_L1P1  RO    0           ... lane 1 after port 1
-0x15  BYPASS_L1P2  RO    0           ... lane 1 after port 2
-0x16  STATUS       RO    0           [1] core running, [5:2] busy slots, others zero
-====  ===========  ====  ==========  ==============================================
-
-A write to a configuration register starts a transfer of the whole set to
-the core. A write during a running transfer is acknowledged when that
-transfer has finished, and starts the next one. When a write of 1 to an
-IRQ_STAT bit meets the event that sets it, the event wins. A read of a
-counter or of STATUS takes a snapshot of that register in the core domain,
-and is therefore not acknowledged while the core is in reset. Counters are
-cleared by the core reset only.
-
-Counters are 32 bits and wrap. The bypass counters exist for lanes 0 and 1
-and the first three write ports; with ``LANES = 1`` the lane 1 counters read
-zero, and with ``LANES = 3`` lane 2 and port 3 are not counted.
+The registers are specified in the interface document, section 5.
 
 8. Unit interfaces
 ==================
@@ -595,7 +490,8 @@ it);
 ``ev_rec_flag``, ``ev_rec_lock``.
 
 ``host_regs``: both clocks and both synchronized resets; the register port;
-core-domain outputs ``run`` and every configuration field of section 7;
+core-domain outputs ``run`` and every configuration field (interface
+document, section 5.2);
 core-domain event inputs of the units; ``reg_irq``.
 
 9. Verification and sign-off
