@@ -57,7 +57,7 @@ reason = "asynchronous resets, released through their own synchronizers"
 # Handshakes between the host and core domains
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_host.u_bus.cfg_req", "u_host.u_bus.irq_seen_q", "u_host.u_bus.snap_req", "u_host.u_core.cfg_ack", "u_host.u_core.irq_req", "u_host.u_core.snap_ack"]
+from   = ["u_host.u_bus.cfg_req", "u_host.u_bus.irq_ack", "u_host.u_bus.snap_req", "u_host.u_core.cfg_ack", "u_host.u_core.irq_req", "u_host.u_core.snap_ack"]
 reason = "toggle request and acknowledge of the configuration transfer, the register snapshot and the interrupt, each through a sync_cell"
 
 [[crossing]]
