@@ -232,7 +232,7 @@ ci:
 # Sign-off from a clean build folder, then the project's own checks. Each
 # check runs whatever the others give, and the target fails at the end if
 # any of them failed.
-project_checks := clock-report timing-paths xcheck scan-check layout-check-routed eqcheck-final
+project_checks := clock-report timing-paths xcheck scan-check layout-check-routed eqcheck-final handoff
 
 signoff:
 	rm -rf $(BUILD)
@@ -251,3 +251,11 @@ clean:
 
 # Four-state reset check and scan shift check
 include tools/checks.mk
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# GDS, LEF, Liberty, netlist, SPEF and constraints for chip integration,
+# with the check of the Liberty models
+include tools/handoff.mk
