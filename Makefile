@@ -234,11 +234,15 @@ ci:
 # any of them failed.
 project_checks := clock-report timing-paths xcheck scan-check layout-check-routed eqcheck-final handoff
 
+# A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
+# which writes runs/signoff.csv for the record check.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	@failed=""; \
-	$(signoff_run) -j $(THREADS) || failed="$$failed sign-off"; \
+	$(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for check in $(project_checks); do \
 	  echo "==== $$check"; \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
