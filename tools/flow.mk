@@ -52,7 +52,7 @@ kit_libs := \
 
 # $(call reference,FOLDER,FILES,REMOVED): the RTL as word-level cells,
 # without the output ports REMOVED
-reference = gatesyn ref --top winterset $(addprefix --lib ,$(kit_libs)) $(addprefix --remove-port ,$(3)) \
+reference = gatesyn ref --top winterset --names slang $(addprefix --lib ,$(kit_libs)) $(addprefix --remove-port ,$(3)) \
   --findings $(1)/ref.findings -o $(1)/ref.v $(2) > $(1)/ref.log 2>&1
 
 # $(call equivalence,FOLDER,CONSTANTS): the job from tools/eqcheck.yaml, with
