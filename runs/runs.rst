@@ -83,3 +83,33 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,929,684 cells, 61.9% routed
      - signoff-01.rst
+   * - rtl-01
+     - c1aa54d
+     - synthesis (register names)
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-01.rst
+   * - signoff-02
+     - e980fdd
+     - GDS and whole sign-off
+     - +0.466
+     - 0
+     - -0.006
+     - 1,769 (none short of tracks)
+     - 0
+     - 2,934,700 cells, 62.0% routed
+     - signoff-02.rst
+   * - eqcheck-01
+     - fe661e9 (netlist of signoff-01)
+     - equivalence of final.v
+     -
+     -
+     -
+     -
+     -
+     -
+     - eqcheck-01.rst
