@@ -27,6 +27,12 @@ module winterset_tb;
   localparam int ERROR_LIMIT   = 20;
   localparam int SNAPSHOT_WAIT = 40;
 
+  // A context lasts about 2,300 cycles, so TAIL_SETTLE cycles into a tail
+  // pause the other contexts have closed and the last one has caught up.
+  localparam int TAIL_SETTLE   = 2400;
+  localparam int TAIL_WINDOW   = 400;
+  localparam int TAIL_PAUSE    = TAIL_SETTLE + TAIL_WINDOW + 200;
+
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_CTRL        = 8'h01;
   localparam logic [7:0] ADDR_CORR_CFG    = 8'h02;
@@ -565,6 +571,28 @@ module winterset_tb;
     host_idle();
   endtask
 
+  // A register that the host domain holds acknowledges in the cycle after
+  // the request, seen here at the falling edges.
+  task automatic expect_quick_ack(input logic [7:0] addr, input logic [31:0] value, input string what);
+    int          cycles;
+    logic [31:0] data;
+    @(negedge host_clk);
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = addr;
+    cycles    = 0;
+    do begin
+      @(negedge host_clk);
+      cycles = cycles + 1;
+    end while (reg_ack !== 1'b1 && cycles < ACK_LIMIT);
+    data = reg_rdata;
+    host_idle();
+    if (cycles != 1 || data !== value) begin
+      error($sformatf("%s: read of 0x%02x acknowledged after %0d host cycles with 0x%08x, expected 1 cycle and 0x%08x",
+                      what, addr, cycles, data, value));
+    end
+  endtask
+
   task automatic expect_reg(input logic [7:0] addr, input logic [31:0] value, input logic [31:0] mask,
                             input string what);
     logic [31:0] data;
@@ -889,12 +917,80 @@ module winterset_tb;
     end
   endtask
 
+  // Issue 227 of a burst at s needs word ((s - 2) >> 2) + 229
+  function automatic int last_word(input int record);
+    return ((int'(expect_mem[record * RECORD_WORDS][11:0]) - 2) >>> 2) + 229;
+  endfunction
+
+  // Pause point of a segment, in samples from its start, at which every
+  // record but the last has all its words and the last still lacks one.
+  // Zero where the last two records end too close together.
+  function automatic int tail_point(input int segment);
+    int first;
+    int latest;
+    int second;
+    int word;
+    first = 0;
+    for (int s = 0; s < segment; s++) begin
+      first = first + segment_records[s];
+    end
+    if (segment_records[segment] < 2) begin
+      return 0;
+    end
+    latest = -1;
+    second = -1;
+    for (int r = first; r < first + segment_records[segment]; r++) begin
+      word = last_word(r);
+      if (word > latest) begin
+        second = latest;
+        latest = word;
+      end else if (word > second) begin
+        second = word;
+      end
+    end
+    if (latest - second < 4) begin
+      return 0;
+    end
+    return 4 * ((second + 1 + latest) / 2);
+  endfunction
+
+  // Once the other contexts have closed, the last one waits alone with
+  // both lanes idle, so every cycle of the pause counts one bubble.
+  task automatic check_lone_wait(input int pause, input int segment);
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    int          settled;
+    int          asked;
+    while (pause_pointer <= pause) begin
+      @(posedge core_clk);
+    end
+    repeat (TAIL_SETTLE) @(posedge core_clk);
+    reg_read_word(ADDR_BUBBLES, count_start);
+    settled = core_cycle;
+    repeat (TAIL_WINDOW) @(posedge core_clk);
+    asked = core_cycle;
+    reg_read_word(ADDR_BUBBLES, count_end);
+    if (pause_left == 0) begin
+      error($sformatf("segment %0d: tail pause over before its bubbles were read", segment));
+    end
+    $display("gaps: segment %0d tail, %0d bubbles in at least %0d cycles",
+             segment, count_end - count_start, asked - settled);
+    if (int'(count_end - count_start) < asked - settled) begin
+      error($sformatf("segment %0d: BUBBLES grew by %0d in %0d cycles with the last context waiting alone",
+                      segment, count_end - count_start, asked - settled));
+    end
+  endtask
+
   // Two pauses in every burst, each long enough for its open context to
   // catch up with the writer
   task automatic test_gaps();
     logic [31:0] data;
     int          position;
     int          offset;
+    int          tail;
+    int          tail_total;
+    int          tail_pause   [0:SEGMENT_MAX-1];
+    int          tail_segment [0:SEGMENT_MAX-1];
     power_up(200.0);
     pause_total = 0;
     for (int b = 0; b < burst_total; b++) begin
@@ -930,15 +1026,32 @@ module winterset_tb;
 
     // One long pause in each workload segment. Every entry is then in use,
     // and the contexts of the current segment wait at its written count.
+    // A tail pause follows where only the context of the segment's last
+    // record still lacks a word.
     pause_total = 0;
+    tail_total = 0;
     for (int k = 0; k < segment_total; k++) begin
-      pause_at[k] = segment_first[k] + int'($urandom_range(3000, 1800));
-      pause_cycles[k] = int'($urandom_range(5000, 4000));
+      pause_at[pause_total] = segment_first[k] + int'($urandom_range(3000, 1800));
+      pause_cycles[pause_total] = int'($urandom_range(5000, 4000));
       pause_total = pause_total + 1;
+      tail = tail_point(k);
+      if (tail > 0) begin
+        pause_at[pause_total] = segment_first[k] + tail;
+        pause_cycles[pause_total] = TAIL_PAUSE;
+        tail_pause[tail_total] = pause_total;
+        tail_segment[tail_total] = k;
+        pause_total = pause_total + 1;
+        tail_total = tail_total + 1;
+      end
     end
-    $display("gaps: %0d long pauses under full load", pause_total);
+    $display("gaps: %0d long pauses under full load, %0d of them at a segment tail", pause_total, tail_total);
     watchdog_cycles = core_cycle + 4 * sample_total + 5000 * pause_total + 200000;
-    run_whole_case("gaps under full load");
+    start_streams(sample_total, word_total);
+    configure();
+    for (int t = 0; t < tail_total; t++) begin
+      check_lone_wait(tail_pause[t], tail_segment[t]);
+    end
+    finish_case("gaps under full load");
     reg_read_word(ADDR_BUBBLES, data);
     $display("BUBBLES: %0d", data);
     if (data == 0) begin
@@ -1481,6 +1594,24 @@ module winterset_tb;
     expect_reg(ADDR_IRQ_STAT,    32'h4,  '1, "resets in test mode");
     expect_reg(ADDR_STATUS,      32'h2,  32'h3, "resets in test mode");
     $display("regs: resets held off by test_mode");
+
+    // Test mode raised while the host reset is asserted releases the host
+    // domain at once
+    expect_quick_ack(ADDR_IRQ_EN, mirror_irq_en, "before the host reset");
+    step_off_edge();
+    host_rst_n = 1'b0;
+    host_reset_window = 1'b1;
+    #(RESET_MIN_NS * 1ns);
+    test_mode = 1'b1;
+    host_reset_window = 1'b0;
+    expect_quick_ack(ADDR_ID, ID_VALUE, "test_mode raised in the host reset");
+    expect_quick_ack(ADDR_IRQ_EN, 32'h0, "test_mode raised in the host reset");
+    host_rst_n = 1'b1;
+    repeat (4) @(posedge host_clk);
+    #(1ns);
+    test_mode = 1'b0;
+    check_defaults("host reset before test_mode");
+    $display("regs: host reset overridden by test_mode");
   endtask
 
   // ==========================================================================
