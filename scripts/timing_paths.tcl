@@ -144,13 +144,14 @@ proc data_pins {cells} {
 }
 
 # Every name must find at least one register, so that a renamed register
-# fails here instead of leaving a group short.
+# fails here instead of leaving a group short. A name may also be a list of
+# bit names, of which at least one must be found.
 proc named_registers {group names} {
   set found {}
   foreach name $names {
-    set cells [registers [list $name]]
+    set cells [registers $name]
     if {[llength [data_pins $cells]] == 0} {
-      fault "$group: no register named $name"
+      fault "$group: no register named [lindex $name 0][expr {[llength $name] > 1 ? " and [expr {[llength $name] - 1}] more" : ""}]"
     }
     set found [concat $found $cells]
   }
@@ -368,37 +369,85 @@ proc hold_section {} {
 # Loop stages by the registers that they load, numbered by the loop cycle
 # of the architecture: the context is read in cycle 1 (R) and written back
 # in cycle 9 (R + 8). LANE stands for the lane's det_lane instance and PORT
-# for its port of the register file. The write stage is added per lane
-# below, because its entry numbers share one register.
+# for its port of the register file, NAME@K for element K of one of the
+# lane's arrays below, and PIPES for that cycle's element of all of them.
+# Registers of cycle 8 that drive a port of det_lane carry the port's name
+# (wb_valid, wb_data, dec_*), the last elements of the pipes among them, so
+# that cycle lists them by those names. The write stage is added per lane below,
+# because its entry numbers share one register.
 set loop_stages {
   1 {context read, select and bypass}
-    {u_ctx.g_read[PORT].data_q LANE.valid_pipe[1] LANE.entry_pipe[1]}
+    {u_ctx.g_read[PORT].data_q LANE.valid_pipe@1 LANE.entry_pipe@1}
   2 {window align, NCO phases}
-    {LANE.u_derotate.tap_q LANE.u_derotate.cos_q LANE.u_derotate.sin_q LANE.*_pipe[2]}
+    {LANE.u_derotate.tap_q LANE.u_derotate.cos_q LANE.u_derotate.sin_q PIPES}
   3 {derotation, filter phase}
-    {LANE.u_derotate.xd_re LANE.u_derotate.xd_im LANE.u_filter.g_tap[*].coef_q LANE.*_pipe[3]}
+    {LANE.u_derotate.xd_re LANE.u_derotate.xd_im LANE.u_filter.g_tap[*].coef_q PIPES}
   4 {filter half sums}
     {LANE.u_filter.low_re_q LANE.u_filter.low_im_q LANE.u_filter.high_re_q LANE.u_filter.high_im_q
-     LANE.*_pipe[4]}
+     PIPES}
   5 {filter output, predecessors}
     {LANE.u_filter.y_re LANE.u_filter.y_im LANE.u_trellis.take_down_q LANE.u_trellis.pm_q
-     LANE.*_pipe[5]}
+     PIPES}
   6 {add-compare-select}
     {LANE.u_trellis.acs_pm_q LANE.u_trellis.acs_path_q LANE.u_trellis.gap_q LANE.u_trellis.margin_q
-     LANE.u_trellis.best LANE.u_trellis.best_dir LANE.loop_y_re LANE.loop_y_im LANE.*_pipe[6]}
+     LANE.u_trellis.best LANE.u_trellis.best_dir LANE.loop_y_re LANE.loop_y_im PIPES}
   7 {metric lift, loop errors}
     {LANE.u_trellis.pm_next LANE.u_trellis.path_next LANE.u_trellis.rel
      LANE.u_loops.phase_prop_q LANE.u_loops.phase_int_q LANE.u_loops.delta_step_q
      LANE.u_loops.lock_q LANE.u_loops.ferr_q LANE.u_loops.dirp_q LANE.u_loops.bit_q
-     LANE.best_q LANE.yp_re_next[7] LANE.yp_im_next[7] LANE.*_pipe[7]}
+     LANE.best_q LANE.yp_re_next@7 LANE.yp_im_next@7 PIPES}
   8 {loop update, completion}
     {LANE.u_loops.phi_next LANE.u_loops.omega_next LANE.u_loops.delta_next
      LANE.u_loops.lock_next LANE.u_loops.ferr_next LANE.u_loops.dirp_next
      LANE.u_loops.dec_bit LANE.u_loops.done LANE.u_loops.status
-     LANE.pm_q LANE.path_q LANE.rel_q LANE.issue_q LANE.dec_j_q LANE.dec_valid_q LANE.qp_q
-     LANE.yp_re_next[8] LANE.yp_im_next[8] LANE.*_pipe[8]}
+     LANE.pm_q LANE.path_q LANE.issue_q LANE.qp_q
+     LANE.wb_valid LANE.wb_data LANE.dec_valid LANE.dec_entry LANE.dec_j LANE.dec_rel}
   9 {write-back}
     {u_ctx.g_stage[PORT].data_q u_ctx.stage_valid[PORT]}
+}
+
+# Arrays of det_lane, each with its first and last element and its width.
+# Synthesis names bit b of element k of name[first:last] by its place in
+# the flattened array, last element first: name[(last - k) * width + b].
+set lane_arrays {
+  valid_pipe {1 8 1}   entry_pipe {1 8 5}   phi_pipe   {2 7 16}  omega_pipe {2 7 16}
+  delta_pipe {2 7 12}  issue_pipe {2 7 8}   r_pipe     {2 8 3}   pm_pipe    {2 4 56}
+  path_pipe  {2 5 16}  yp_re_pipe {2 6 7}   yp_im_pipe {2 6 7}   qp_pipe    {2 6 2}
+  dirp_pipe  {2 6 1}   lock_pipe  {2 6 11}  ferr_pipe  {2 6 4}
+  yp_re_next {7 8 7}   yp_im_next {7 8 7}
+}
+
+proc element_bits {lane name element} {
+  lassign [dict get $::lane_arrays $name] first last width
+  if {$element < $first || $element > $last} {
+    return [list "$lane.$name@$element"]
+  }
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$lane.$name\[[expr {($last - $element) * $width + $bit}]\]"
+  }
+  return $bits
+}
+
+# Names of one loop stage, with NAME@K and PIPES written out
+proc stage_names {names lane cycle} {
+  set result {}
+  foreach name $names {
+    if {$name eq "PIPES"} {
+      set bits {}
+      dict for {array shape} $::lane_arrays {
+        if {[string match *_pipe $array]} {
+          set bits [concat $bits [element_bits $lane $array $cycle]]
+        }
+      }
+      lappend result $bits
+    } elseif {[regexp {^LANE\.([a-z_]+)@([0-9]+)$} $name -> array element]} {
+      lappend result [element_bits $lane $array $element]
+    } else {
+      lappend result [string map [list LANE $lane] $name]
+    }
+  }
+  return $result
 }
 
 # Starts of the bypass paths into a lane's read register
@@ -452,7 +501,7 @@ proc endpoint_slacks {pins} {
 
 proc setup_section {} {
   set lanes {}
-  foreach cell [registers {u_lane[*].u_unit.valid_pipe[1]}] {
+  foreach cell [registers {u_lane[*].u_unit.valid_pipe}] {
     if {[regexp {^u_lane\[([0-9]+)\]} [plain $cell] -> lane]} {
       lappend lanes $lane
     }
@@ -476,14 +525,13 @@ proc setup_section {} {
   set groups [dict create]
   set all_pins {}
   foreach lane $lanes {
-    set map [list LANE "u_lane\[$lane\].u_unit" PORT $lane]
     set read_pins [data_pins [named_registers "lane $lane read" [list "u_ctx.g_read\[$lane\].data_q"]]]
     dict set groups [list bypass $lane all] [list {} $read_pins]
     foreach {source names} $::bypass_sources {
       dict set groups [list bypass $lane $source] [list [named_registers "lane $lane $source" $names] $read_pins]
     }
     foreach {cycle work names} $::loop_stages {
-      set names [string map $map $names]
+      set names [stage_names [string map [list PORT $lane] $names] "u_lane\[$lane\].u_unit" $cycle]
       if {$cycle == 9} {
         for {set bit 0} {$bit < $entry_width} {incr bit} {
           lappend names "u_ctx.stage_entry\[[expr {$lane * $entry_width + $bit}]\]"
