@@ -129,35 +129,29 @@ figures at the fast and typical corners are estimates of the wire delay.
 5. Results
 ==========
 
-The figures below are those of the routed design of the current floorplan
-(die 3,185 um by 2,450 um), measured by ``make clock-report`` on the final
-DEF with its extracted parasitics. They are the same in both modes, since
-the modes differ only in period and case analysis of the test pins.
+The figures below are those of the routed design of the release run
+release-1.0 (die 3,060 um by 2,354 um), measured by ``make clock-report`` on
+the final DEF with its extracted parasitics. They are the same in both
+modes, since the modes differ only in period and case analysis of the test
+pins.
 
 ==================================  ========  ========  ========  =========
 Figure (ns)                         Slow      Typical   Fast      Limit
 ==================================  ========  ========  ========  =========
-``core_clk`` insertion delay        2.685     1.786     1.291     3.0
-``core_clk`` register skew          0.310     0.228     0.209     0.6
-Trunk, pin to tap (late)            0.786     0.507     0.350     1.2
-Sample-port registers from mean     -0.121    -0.075    -0.044    0.3
-Result-port registers from mean     -0.095    -0.066    -0.044    0.3
-Earliest SRAM clock from mean       -0.189    -0.127    -0.081
-Latest SRAM clock from mean         -0.036    -0.008    +0.025
-``host_clk`` insertion delay        0.580     0.375     0.261
-Worst slew at a register clock pin  0.086     0.057     0.039
+``core_clk`` insertion delay        2.264     1.476     1.014     3.0
+``core_clk`` register skew          0.298     0.188     0.118     0.6
+Trunk, pin to tap (late)            0.822     0.535     0.373     1.2
+Sample-port registers from mean     -0.068    -0.066    -0.052    0.3
+Result-port registers from mean     +0.053    +0.038    +0.031    0.3
+Earliest SRAM clock from mean       -0.359    -0.225    -0.148
+Latest SRAM clock from mean         -0.018    -0.015    -0.010
+``host_clk`` insertion delay        0.449     0.286     0.194
+Worst slew at a register clock pin  0.084     0.056     0.038
 ==================================  ========  ========  ========  =========
 
-The trunk takes 0.79 ns of its 1.2 ns, while the latest register arrives
-1.90 ns after the tap, which is 0.3 ns over the share planned below the tap.
-The difference is the buffer behind each leaf gate, which the spread of the
-gated registers makes necessary. The insertion delay stays 0.3 ns under the
-limit. At the slow and typical corners every SRAM clock arrives ahead of
-the mean of the registers, and at the fast corner at most 25 ps after it,
-as the tree builder starts the macros earlier by their own clock delay.
-The constraints set no clock-path slew limit, so the slew figures are
-reported only.
-
-With the limits tightened to 2.5 ns of insertion delay and 0.3 ns of skew,
-the slow-corner run fails on both, and with a clock-path slew limit of
-0.3 ns it fails on one leaf buffer input at 0.308 ns.
+The trunk takes 0.82 ns of its 1.2 ns, and the insertion delay stays
+0.74 ns under the limit. At every corner each SRAM clock arrives ahead of
+the mean of the registers, as the tree builder starts the macros earlier by
+their own clock delay. The constraints set no clock-path slew limit, so the
+slew figures are reported only. The sign-off measures the skew over every
+clock pin, SRAMs included, and found 0.387 ns at the slow corner.

@@ -27,17 +27,18 @@ The sizing parameter ``LANES`` sets the number of lanes (planned 2, range
 ``LANES + 1`` read and write ports on the context register file.
 
 The plan's estimate of about 115,000 cells is corrected to what synthesis
-gives. The counts at the slow corner are listed below, from run synth-01
-and the frozen RTL. ``LANES = 2`` comes nearest the plan and is the only
-value that carries 32 bursts a segment.
+gives. The counts at the slow corner are listed below, from run synth-01,
+the frozen RTL (run signoff-01) and the release run (release-1.0), whose
+synthesis names array registers as bits. ``LANES = 2`` comes nearest the
+plan and is the only value that carries 32 bursts a segment.
 
-=======  ==============================  ==========================
-LANES    Cells, first synthesis          Cells, frozen RTL
-=======  ==============================  ==========================
-1        72,476                          not synthesized
-2        127,071                         128,808
-3        200,039                         not synthesized
-=======  ==============================  ==========================
+=======  ======================  ==================  ====================
+LANES    Cells, first synthesis  Cells, frozen RTL   Cells, release run
+=======  ======================  ==================  ====================
+1        72,476                  not synthesized     not synthesized
+2        127,071                 128,808             128,660
+3        200,039                 not synthesized     not synthesized
+=======  ======================  ==================  ====================
 
 2. Ports
 ========
