@@ -153,5 +153,5 @@ The trunk takes 0.82 ns of its 1.2 ns, and the insertion delay stays
 0.74 ns under the limit. At every corner each SRAM clock arrives ahead of
 the mean of the registers, as the tree builder starts the macros earlier by
 their own clock delay. The constraints set no clock-path slew limit, so the
-slew figures are reported only. The sign-off measures the skew over every
-clock pin, SRAMs included, and found 0.387 ns at the slow corner.
+slew figures are reported only. The sign-off's own skew figure
+(``clock_skew_ns``) was 0.387 ns, also under the 0.6 ns limit.
