@@ -113,3 +113,23 @@ otherwise. Each run has a record in this folder.
      -
      -
      - eqcheck-01.rst
+   * - release-1.0
+     - 84f1fc3
+     - GDS, whole sign-off (SIGNOFF PASS), hand-off views
+     - +0.151
+     - 0
+     - +0.029
+     - 1,658 (none short of tracks)
+     - 0
+     - 2,936,817 cells, 62.02% routed
+     - release-1.0.rst
+   * - mutants-02
+     - b58d49d, on the build of release-1.0
+     - bench, coverage, gate simulation and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.0.rst, section 5
