@@ -92,6 +92,20 @@ after that of the correlator registers that write it, so three of its
 the SRAM inputs in the flow and a new whole run, which did not fit the
 time left before the release run, so the release keeps the copies.
 
+A second trial (x2) without copies and with the SRAM hold margin of the
+clock-tree repair raised from 0.07 ns to 0.12 ns was proved as well
+(``EQUIVALENT (exit 0)``), with insertion delay 2.767 ns and skew 0.452 ns
+at the slow corner, but the sign-off's ``--only slack,clocks`` still found
+hold misses at the candidate SRAM at the fast corner::
+
+    fail hold/func/fast_1p32V_m40C: -0.030763 ns (at least 0), u_corr.u_thinning.cand_data[45]$_DFF_PP0_/Q
+      to u_candq.u_sram.u_macro/A_DIN[45]; 7 of 49216 endpoints miss
+
+So the margin alone does not cure it: without copies the candidate SRAM's
+clock comes late against the correlator registers that write it, which
+needs that SRAM's clock taken earlier in the tree or delay cells before its
+data pins.
+
 4. Result
 =========
 

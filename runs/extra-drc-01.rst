@@ -25,5 +25,17 @@ core.
 2. Result
 =========
 
-The run was still under way when this record was first written; its
-result follows below once it ended.
+Four of the six extra decks ended with no error; two had not ended when
+the session had to land, after 1 h 55 min (extra0) and 35 minutes
+(extra3) on one core each. The main rules of the same GDS passed in the
+release run::
+
+    extra1: Number of DRC errors for maximum rule set: 0, completed in 1662.3 seconds
+    extra2: Number of DRC errors for maximum rule set: 0, completed in 3316.71 seconds
+    extra4: Number of DRC errors for maximum rule set: 0, completed in 4860.36 seconds
+    extra5: Number of DRC errors for maximum rule set: 0, completed in 2062.72 seconds
+    extra0: not ended (no result)
+    extra3: not ended (no result)
+
+The row drc_extra_rules stays in ``signoff/pending`` until every deck has
+ended without error.
