@@ -37,8 +37,8 @@ with three or four threads and the budget of one hour.
 Job    Change to the job                               Verdict
 =====  ==============================================  =========================================
 A      none                                            no answer, no relation found (4 min)
-B      ``registers: paired``, ``cloned_gates: allow``,  no answer, 3,173 registers unmatched
-       ``golden_x: free``
+B      ``registers: paired``,                          no answer, 3,173 registers unmatched
+       ``cloned_gates: allow``, ``golden_x: free``
 C      ``clock_gates: as_enables``,                    no answer, no relation found
        ``cloned_gates: allow``
 D      as C, ``mode: settled``                         no answer, no relation found
