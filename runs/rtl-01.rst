@@ -56,12 +56,12 @@ array (``tools/synth.tcl``), which follows the same order. No RTL changed.
 Every flip-flop name of the netlists was looked up among the register names
 of the sign-off's reading of the RTL.
 
-=====================================  ===========  ===========
-Flip-flops of synth.v                  signoff-01   after fix
-=====================================  ===========  ===========
-in all                                 24,244       24,244
-name not a register of the RTL reading 6,344        207
-=====================================  ===========  ===========
+========================================  ===========  ===========
+Flip-flops of synth.v                     signoff-01   after fix
+========================================  ===========  ===========
+in all                                    24,244       24,244
+name not a register of the RTL reading    6,344        207
+========================================  ===========  ===========
 
 The 207 left are bits that the reading holds constant from reset
 (reserved bits of ``cfg_lock``, tap coefficients with fixed low bits and
