@@ -55,13 +55,15 @@ kit_libs := \
 reference = gatesyn ref --top winterset --names slang $(addprefix --lib ,$(kit_libs)) $(addprefix --remove-port ,$(3)) \
   --findings $(1)/ref.findings -o $(1)/ref.v $(2) > $(1)/ref.log 2>&1
 
-# $(call equivalence,FOLDER,CONSTANTS): the job from tools/eqcheck.yaml, with
+equivalence_job := tools/eqcheck.yaml
+
+# $(call equivalence,FOLDER,CONSTANTS): the job from $(equivalence_job), with
 # the inputs held as CONSTANTS ({scan_en: 0}, or {} for none), run in the
 # real folder because the checker refuses a path through a link. Where the
 # reference holds values that the RTL leaves open, an x of the reference
 # may match any value.
 equivalence = open=free; grep -q -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && open=dont_care; \
-  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(kit_libs)))|" -e "s|@GOLDEN_X@|$$open|" -e "s|@CONSTANTS@|$(2)|" tools/eqcheck.yaml > $(1)/job.yaml && \
+  sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(kit_libs)))|" -e "s|@GOLDEN_X@|$$open|" -e "s|@CONSTANTS@|$(2)|" $(equivalence_job) > $(1)/job.yaml && \
   cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -h -o "Verdict: [A-Z]* (exit [0-9]*)" eqcheck.log; exit $$status; }
 
 # ==========================================================================
