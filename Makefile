@@ -6,7 +6,7 @@ include tools/flow.mk
 
 BUILD := build/winterset
 
-.PHONY: synth floorplan place bench eqcheck eqcheck-layout eqcheck-final early layout-check layout-check-routed ci signoff clean doc-image FORCE
+.PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
 # ==========================================================================
@@ -153,29 +153,29 @@ bench: $(BUILD)/bench/bench
 # Equivalence
 # ==========================================================================
 
-# The checker wants its inputs one folder below the job. eqcheck proves the
-# synthesized netlist.
-eqcheck: $(BUILD)/eqcheck/proved
-eqcheck-layout: $(BUILD)/eqcheck_layout/proved
+# The checker wants its inputs one folder below the job. equivalence proves
+# the synthesized netlist.
+equivalence: $(BUILD)/equivalence/proved
+equivalence-layout: $(BUILD)/equivalence_layout/proved
 
-$(BUILD)/eqcheck.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,$@,$(rtl_files) $(BUILD)/synth.v tools/eqcheck.yaml)
+$(BUILD)/equivalence.sum: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/synth.v $(equivalence_job))
 
-$(BUILD)/eqcheck/proved: $(BUILD)/eqcheck.sum
-	rm -rf $(BUILD)/eqcheck
-	mkdir -p $(BUILD)/eqcheck/in
-	cp $(BUILD)/synth.v $(BUILD)/eqcheck/in/net.v
-	cp -r $(BUILD)/stages $(BUILD)/eqcheck/in/stages
-	$(call reference,$(BUILD)/eqcheck/in,$(rtl_files))
-	$(call equivalence,$(BUILD)/eqcheck,{})
+$(BUILD)/equivalence/proved: $(BUILD)/equivalence.sum
+	rm -rf $(BUILD)/equivalence
+	mkdir -p $(BUILD)/equivalence/in
+	cp $(BUILD)/synth.v $(BUILD)/equivalence/in/net.v
+	cp -r $(BUILD)/stages $(BUILD)/equivalence/in/stages
+	$(call reference,$(BUILD)/equivalence/in,$(rtl_files))
+	$(call equivalence,$(BUILD)/equivalence,{})
 	cp $< $@
 
 # A layout netlist is compared with scan_en low. Its scan outputs, which
-# the RTL ties low, are taken off both sides. eqcheck-layout proves the
-# placed, scan-stitched netlist, eqcheck-final the netlist of the finished
-# layout.
-# $(call eqcheck_netlist,FOLDER,NETLIST)
-define eqcheck_netlist
+# the RTL ties low, are taken off both sides. equivalence-layout proves the
+# placed, scan-stitched netlist, equivalence-final the netlist of the
+# finished layout.
+# $(call equivalence_netlist,FOLDER,NETLIST)
+define equivalence_netlist
 rm -rf $(1)
 mkdir -p $(1)/in
 sed -e '/^ *scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;/ wire [15:0] scan_out;/' $(2) > $(1)/in/net.v
@@ -187,21 +187,21 @@ endef
 $(BUILD)/3_place.v: $(BUILD)/place.done ;
 $(BUILD)/final.v: $(BUILD)/finish.done ;
 
-$(BUILD)/eqcheck_layout.sum: $(BUILD)/3_place.v FORCE
-	$(call stamp,$@,$(rtl_files) $(BUILD)/3_place.v tools/eqcheck.yaml)
+$(BUILD)/equivalence_layout.sum: $(BUILD)/3_place.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/3_place.v $(equivalence_job))
 
-$(BUILD)/eqcheck_layout/proved: $(BUILD)/eqcheck_layout.sum
-	$(call eqcheck_netlist,$(BUILD)/eqcheck_layout,$(BUILD)/3_place.v)
+$(BUILD)/equivalence_layout/proved: $(BUILD)/equivalence_layout.sum
+	$(call equivalence_netlist,$(BUILD)/equivalence_layout,$(BUILD)/3_place.v)
 	cp $< $@
 
-$(BUILD)/eqcheck_final.sum: $(BUILD)/final.v FORCE
-	$(call stamp,$@,$(rtl_files) $(BUILD)/final.v tools/eqcheck.yaml)
+$(BUILD)/equivalence_final.sum: $(BUILD)/final.v FORCE
+	$(call stamp,$@,$(rtl_files) $(BUILD)/final.v $(equivalence_job))
 
-$(BUILD)/eqcheck_final/proved: $(BUILD)/eqcheck_final.sum
-	$(call eqcheck_netlist,$(BUILD)/eqcheck_final,$(BUILD)/final.v)
+$(BUILD)/equivalence_final/proved: $(BUILD)/equivalence_final.sum
+	$(call equivalence_netlist,$(BUILD)/equivalence_final,$(BUILD)/final.v)
 	cp $< $@
 
-eqcheck-final: $(BUILD)/eqcheck_final/proved
+equivalence-final: $(BUILD)/equivalence_final/proved
 
 # ==========================================================================
 # Checks
@@ -227,12 +227,12 @@ ci:
 	python3 scripts/layout_gate.py $(BUILD)
 	$(MAKE) early
 	$(MAKE) layout-check
-	$(MAKE) eqcheck-layout
+	$(MAKE) equivalence-layout
 
 # Sign-off from a clean build folder, then the project's own checks. Each
 # check runs whatever the others give, and the target fails at the end if
 # any of them failed.
-project_checks := clock-report timing-paths xcheck scan-check layout-check-routed eqcheck-final handoff
+project_checks := clock-report timing-paths xcheck scan-check layout-check-routed equivalence-final handoff
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
 # which writes runs/signoff.csv for the record check.

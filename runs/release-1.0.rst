@@ -17,9 +17,10 @@ checks. The verdict was::
     SIGNOFF PASS winterset: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The record check wrote its 16 figures to ``runs/signoff.csv`` in this run,
-and is therefore not applicable in it. The make target itself ended with
-``signoff: failed: timing-paths layout-check-routed eqcheck-final``
-(section 4).
+and is therefore not applicable in it. The make target itself ended by
+naming three project checks that failed: the timing paths, the routed
+layout check and the proof of the final netlist, whose target is now
+``equivalence-final`` (section 4).
 
 The later commits change no input of the layout: the testbench (run
 mutants-02 in section 5 checks it on this build), the timing path report,
@@ -108,7 +109,7 @@ The project checks of ``make signoff`` ran on this build:
   from run signoff-02 with the hold repair of the 0.05 ns input margin. All
   other items passed, the bank channels holding 4,157 cells of their own
   banks. Listed in ``signoff/pending``.
-* eqcheck of ``final.v``: the run's proof used a reference of the old
+* The equivalence proof of ``final.v``: the run's proof used a reference of the old
   naming and was stopped. With the reference named as synthesis now names
   arrays (commit 5548280) it was run again on this build: section 7.
 
@@ -194,14 +195,11 @@ exception touches the bypass or the loop.
 7. Equivalence of the final netlist
 ===================================
 
-``make eqcheck-final`` on this build, with the reference of commit
-5548280, gave no answer, as in run eqcheck-01, for the clock-gate copies::
+``make equivalence-final`` on this build, with the reference of commit
+5548280, gave no answer, as in run equivalence-01: 3,115 registers behind
+the clock-gate copies have no partner in the reference.
 
-    diagnosis: registers without partner (clock gates): candidate u_corr.u_d_gate.u_cell_leaf1, ...
-    diagnosis: 3115 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The placed netlist of the same naming was proved (run eqcheck-01), and the
+The placed netlist of the same naming was proved (run equivalence-01), and the
 sign-off's ``equiv`` check proved this final netlist equal to ``synth.v``.
 
 8. Not run or open
@@ -209,5 +207,5 @@ sign-off's ``equiv`` check proved this final netlist equal to ``synth.v``.
 
 * The kit's extra DRC rules: run separately on this GDS (run extra-drc-01).
 * Power at the slow and fast corners was not computed.
-* The open items of ``signoff/pending``: eqcheck of ``final.v``, the routed
+* The open items of ``signoff/pending``: the equivalence proof of ``final.v``, the routed
   utilization of the layout check, and the extra DRC rules.

@@ -103,7 +103,7 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,934,700 cells, 62.0% routed
      - signoff-02.rst
-   * - eqcheck-01
+   * - equivalence-01
      - fe661e9 (netlist of signoff-01)
      - equivalence of final.v
      -
@@ -112,7 +112,7 @@ otherwise. Each run has a record in this folder.
      -
      -
      -
-     - eqcheck-01.rst
+     - equivalence-01.rst
    * - release-1.0
      - 84f1fc3
      - GDS, whole sign-off (SIGNOFF PASS), hand-off views

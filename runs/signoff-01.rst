@@ -107,7 +107,7 @@ The project's own checks on this build:
   core and 10,828 host cycles with no unknown control output.
 * Layout check on the routed DEF: utilization 61.9%, and one failure, two
   logic cells in the channel of banks 2 and 3 (listed in signoff/pending).
-* ``eqcheck`` on the routed ``final.v``, in a trial build: no answer
+* The equivalence proof of the routed ``final.v``, in a trial build: no answer
   (``INCONCLUSIVE (exit 2)``, 3,115 registers without partner, mostly the
   clock gates' copies); on the placed ``3_place.v``: ``EQUIVALENT (exit 0)``.
   CI proves the placed netlist.

@@ -104,4 +104,4 @@ The project checks of ``make signoff`` ran on this build:
   moved three foreign cells out of them.
 * Four-state check: ``XCHECK PASS`` on the RTL and on ``synth.v``.
 * Scan shift: ``SCAN PASS  16 chains shifted in 6 s``.
-* eqcheck of ``final.v``: see run eqcheck-01.
+* The equivalence proof of ``final.v``: see run equivalence-01.

@@ -1,24 +1,20 @@
 .. ==========================================================================
-.. eqcheck-01.rst  Attempts at the equivalence proof of the final netlist
+.. equivalence-01.rst  Attempts at the equivalence proof of the final netlist
 .. ==========================================================================
 
-=================================================
-Run eqcheck-01: proof of the final netlist
-=================================================
+==============================================
+Run equivalence-01: proof of the final netlist
+==============================================
 
 1. Symptom
 ==========
 
 The equivalence proof of ``final.v`` against the RTL, with the job of
-``make eqcheck-final``, ends without an answer (exit 2), where the same job
+``make equivalence-final``, ends without an answer (exit 2), where the same job
 proves the placed, scan-stitched netlist ``3_place.v`` in about four
-minutes. The netlist was that of run signoff-01. The proof tool names the
-cause::
-
-    diagnosis: registers without partner (clock gates): candidate u_corr.u_d_gate.u_cell_leaf1,
-      candidate u_corr.u_d_gate.u_cell_leaf10, ... and 249 more
-    diagnosis: 3115 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+minutes. The netlist was that of run signoff-01. The checker names the
+cause: 3,115 registers without a partner, behind the copies of the clock
+gates (its messages are in ``tools/runs/equivalence-01.rst``).
 
 The clock-tree stage splits each of the 127 clock gates of the RTL into
 copies of at most six registers (doc/clocking.rst, section 1). The copies,
@@ -30,47 +26,29 @@ the registers that they clock. A copy shares the original's ``CLK`` and
 2. Attempts
 ===========
 
-Each attempt ran the job of ``make eqcheck-final`` with the changes listed,
-with three or four threads and the budget of one hour.
-
-=====  ==============================================  =========================================
-Job    Change to the job                               Verdict
-=====  ==============================================  =========================================
-A      none                                            no answer, no relation found (4 min)
-B      ``registers: paired``,                          no answer, 3,173 registers unmatched
-       ``cloned_gates: allow``, ``golden_x: free``
-C      ``clock_gates: as_enables``,                    no answer, no relation found
-       ``cloned_gates: allow``
-D      as C, ``mode: settled``                         no answer, no relation found
-E, F   copies renamed ``_copyN`` (synthesis' naming    no answer, the renamed copies unmatched
-       of copies), jobs A and C
-G      as C, reset named                               stopped after 27 minutes, as H ran alike
-H      as C, ``mode: reset``, reset named              budget spent after 2,863 s, no relation
-I      as C, ``test_mode`` held at 0 as well           no answer, no relation found
-K      as B, ``test_mode`` held at 0 as well           no answer, 3,173 registers unmatched
-L      as I, ``mode: settled``                         no answer, no relation found
-M      as I, reset named                               stopped after 22 minutes, to free memory
-                                                       for the whole run signoff-02
-=====  ==============================================  =========================================
+Each attempt ran the job of ``make equivalence-final`` with a change to the
+job or to the netlist, with three or four threads and a budget of one hour.
+The jobs, with the checker's own settings and messages, are listed in
+``tools/runs/equivalence-01.rst``. Four kinds of change were tried: the
+checker's settings for copied clock gates, in every mode that takes them;
+the copies renamed to the naming that synthesis gives its own copies; the
+test enables made equal by holding ``test_mode`` at 0; and a named reset.
+None of them gave an answer.
 
 With the naming of run rtl-01, synthesis names array registers as bits,
-and the reference has to be written the same way (``gatesyn ref --names
-slang``, in ``tools/flow.mk``). Without that, the proof of a final netlist
+and the reference has to be written the same way (the reference writer's
+setting in ``tools/flow.mk``). Without that, the proof of a final netlist
 of the new naming found 6,255 registers without partner. With it, the
-placed netlist of run signoff-02 is proved (``EQUIVALENT (exit 0)``), and
-its final netlist, which has the copies, still gives no answer::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+placed netlist of run signoff-02 is proved, and its final netlist, which
+has the copies, still gives no answer.
 
 3. Trial without copies
 =======================
 
 A trial build (x1) of commit 8931e7c at four threads, with the gate copies
 switched off (no gate split), tested the cause directly. Its final netlist
-is proved equal to the RTL::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-      with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+is proved equal to the RTL, with the registers matched freely and scan_en
+held at 0.
 
 The cost showed in the clock and in hold. The figures of the trial against
 run signoff-02, which has the copies, are listed below (slow corner unless
@@ -114,7 +92,7 @@ copied clock gates, in every mode that takes them; the naming that
 synthesis gives its own copies; and test enables made equal by holding
 ``test_mode``. The fourth, a clock tree without copies, settles the proof
 but needs a hold repair at the SRAM inputs first. The proof of ``final.v``
-therefore stays open in ``signoff/pending`` (eqcheck_final). CI proves the
+therefore stays open in ``signoff/pending`` (equivalence_final). CI proves the
 placed netlist, which has every register and clock gate of the final one
 except the copies, and the sign-off's own ``equiv`` check proves the final
 netlist equal to ``synth.v``.
