@@ -6,7 +6,7 @@ include tools/flow.mk
 
 BUILD := build/winterset
 
-.PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed ci signoff clean doc-image FORCE
+.PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
 # ==========================================================================
@@ -220,6 +220,16 @@ layout-check: $(BUILD)/place.done
 layout-check-routed: $(BUILD)/finish.done
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=routed $(call layout,scripts/check_layout.tcl,$(BUILD)/check_layout_routed.log)
 
+# Power of the sign-off's workload by cell class, and cell area by class of
+# the routed design
+signoff_out := build/signoff/winterset
+
+power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_out)/report.json
+	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown.txt; status=$$?; cat $(BUILD)/power_breakdown.txt; exit $$status
+
+cell-area: $(BUILD)/finish.done
+	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
+
 # What CI runs on every landing
 ci:
 	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -232,7 +242,7 @@ ci:
 # Sign-off from a clean build folder, then the project's own checks. Each
 # check runs whatever the others give, and the target fails at the end if
 # any of them failed.
-project_checks := clock-report timing-paths xcheck scan-check layout-check-routed equivalence-final handoff
+project_checks := clock-report timing-paths xcheck scan-check layout-check-routed cell-area power-breakdown equivalence-final handoff
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
 # which writes runs/signoff.csv for the record check.

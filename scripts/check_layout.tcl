@@ -92,9 +92,9 @@ set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] -
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set faults {}
 if {$utilization > $util_target_pct} {
-  lappend faults [format "utilization %.1f %% is over the target of %.1f %%" $utilization $util_target_pct]
+  lappend faults [format "utilization %.2f %% is over the target of %.1f %%" $utilization $util_target_pct]
 }
-result utilization $faults [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+result utilization $faults [format "%.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_area]
 
 # --------------------------------------------------------------------------
