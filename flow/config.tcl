@@ -185,6 +185,10 @@ set place_seed       1
 # Corners
 # --------------------------------------------------------------------------
 
+# The kit's RC rules are nominal only, so slow and fast scale the capacitance.
+set slow_cap_scale   1.12
+set fast_cap_scale   0.88
+
 # The clock tree and routing stages repair timing at both corners at once.
 set fast_lib_files [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -223,13 +227,20 @@ set branch_pad_cells {
   sg13g2_buf_2         0.08
 }
 
-# Leaf clock gates
-set leaf_gate_cell   sg13g2_slgcp_1
-set leaf_gate_size   6
+# Clock gates, copied only where their registers spread wider than the span
+# (doc/clocking.rst), each with a tree of its own
+set clock_gate_cell  sg13g2_slgcp_1
+set gate_span        1500.0
+set gated_buffers    {sg13g2_buf_4 sg13g2_buf_8}
+set gated_root_cell  sg13g2_buf_8
+set gated_leaf_cells {sg13g2_buf_4}
+set gated_max_slew   0.15
 
 # Tree below the tap and the branch roots
 set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell  sg13g2_buf_16
+set clock_leaf_cells {sg13g2_buf_4 sg13g2_buf_8}
+set clock_max_slew   0.12
 set tree_cluster     8
 set tree_max_skew    0.25
 

@@ -1,9 +1,10 @@
 # ==========================================================================
-# cts.tcl  Clock trunk, branches, leaf gates, trees and timing repair
+# cts.tcl  Clock trunk, branches, gated trees and timing repair
 # ==========================================================================
 
 source flow/config.tcl
 source flow/lib.tcl
+source flow/rc.tcl
 set_thread_count $threads
 
 # --------------------------------------------------------------------------
@@ -19,7 +20,7 @@ foreach lib $fast_lib_files {
 }
 read_db $results_dir/3_place.odb
 read_sdc $sdc_file
-source $rc_script
+corner_rc {slow fast}
 set_dont_use $dont_use_cells
 if {[info commands layout_hook] ne ""} {
   layout_hook cts_start {}
@@ -32,23 +33,21 @@ set db [ord::get_db]
 # Helpers
 # --------------------------------------------------------------------------
 
-# Splits a list of {iterm x y} into groups of at most size sinks, halving
-# along the longer side each time, so that each group stays compact.
-proc split_sinks {sinks size} {
-  set count [llength $sinks]
-  if {$count <= $size} {
-    return [list $sinks]
-  }
-  set parts [expr {($count + $size - 1) / $size}]
-  set left_count [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+# Splits a list of {iterm x y} into groups whose longer side is at most
+# span, halving along the longer side each time.
+proc split_by_span {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set half [expr {[llength $sinks] / 2}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   return [concat \
-    [split_sinks [lrange $sorted 0 [expr {$left_count - 1}]] $size] \
-    [split_sinks [lrange $sorted $left_count end] $size]]
+    [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_by_span [lrange $sorted $half end] $span]]
 }
 
 proc sink_point {iterm} {
@@ -137,45 +136,46 @@ proc pin_name {iterm} {
 }
 
 # --------------------------------------------------------------------------
-# Leaf clock gates
+# Clock gates
 # --------------------------------------------------------------------------
 
-# A gate that drives more than leaf_gate_size registers is split into
-# copies on the same inputs, each next to its own group of registers.
-set clones 0
+# A gate whose registers spread wider than gate_span is copied onto the same
+# inputs, one copy for each group within that span, and each copy is placed
+# at its group's centroid. Every other gate is moved to its registers'
+# centroid, since placement leaves it where its enable logic pulls it.
+set copies 0
 set split_gates 0
-set gate_master [$db findMaster $leaf_gate_cell]
-foreach gate [insts_of_master $leaf_gate_cell] {
-  set out_term [$gate findITerm GCLK]
-  set out_net [$out_term getNet]
+set gate_master [$db findMaster $clock_gate_cell]
+set gates [insts_of_master $clock_gate_cell]
+foreach gate $gates {
+  set out_net [[$gate findITerm GCLK] getNet]
   if {$out_net eq "NULL"} {
     continue
   }
   set loads [net_loads $out_net]
-  if {[llength $loads] <= $leaf_gate_size} {
-    continue
-  }
-  set groups [split_sinks [lmap iterm $loads {sink_point $iterm}] $leaf_gate_size]
+  set groups [split_by_span [lmap iterm $loads {sink_point $iterm}] [dbu $gate_span]]
   lassign [centroid [lindex $groups 0]] x y
   $gate setLocation $x $y
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
-    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_leaf$index"]
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
     foreach input {CLK GATE SCE} {
-      [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+      [$copy findITerm $input] connect [[$gate findITerm $input] getNet]
     }
-    set net [odb::dbNet_create $block "[$out_net getName]_leaf$index"]
-    [$clone findITerm GCLK] connect $net
+    set net [odb::dbNet_create $block "[$out_net getName]_copy$index"]
+    [$copy findITerm GCLK] connect $net
     move_loads [lmap sink $group {lindex $sink 0}] $net
     lassign [centroid $group] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    incr clones
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
   }
-  incr split_gates
+  if {[llength $groups] > 1} {
+    incr split_gates
+  }
 }
 global_connect
-puts "leaf gates: $split_gates gates split, $clones copies added"
+puts "clock gates: $split_gates of [llength $gates] split, $copies copies added"
 
 # --------------------------------------------------------------------------
 # Sink groups
@@ -198,7 +198,7 @@ foreach iterm [net_loads $clock_net] {
     }
   }
 }
-foreach gate [insts_of_master $leaf_gate_cell] {
+foreach gate [insts_of_master $clock_gate_cell] {
   set name [$gate getName]
   foreach pattern $tap_units {
     if {[string match $pattern $name]} {
@@ -319,12 +319,10 @@ detailed_placement
 # Trees
 # --------------------------------------------------------------------------
 
-# A leaf gate's registers are spread by placement, so its net gets a
-# buffer where the wire is too long for the gate. These small trees are
-# built first, so that the trees above them see their delay and balance
-# the gated registers against the free ones.
+# Each gate drives a tree of its own, built first so that the trees above
+# see its delay and balance the gated registers against the free ones.
 set gate_nets {}
-foreach gate [insts_of_master $leaf_gate_cell] {
+foreach gate [insts_of_master $clock_gate_cell] {
   set net [[$gate findITerm GCLK] getNet]
   if {$net ne "NULL"} {
     lappend gate_nets [$net getName]
@@ -332,10 +330,35 @@ foreach gate [insts_of_master $leaf_gate_cell] {
 }
 clock_tree_synthesis \
   -clk_nets $gate_nets \
-  -buf_list $clock_buffers \
+  -buf_list $gated_buffers \
+  -root_buf $gated_root_cell \
+  -tree_buf [lindex $gated_buffers end] \
+  -sink_clustering_buffer $gated_leaf_cells \
   -sink_clustering_size $tree_cluster \
+  -max_slew $gated_max_slew \
   -max_skew $tree_max_skew \
   -apply_ndr none
+
+# The trees above would otherwise resize the gated trees' buffers to their
+# own strongest cell, which runs most of the time behind the enabled gates.
+set gated_cells {}
+set pending $gate_nets
+while {[llength $pending] > 0} {
+  set next {}
+  foreach name $pending {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend gated_cells [$inst getName]
+      lappend next [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  set pending $next
+}
+set_dont_touch $gated_cells
+puts "gated trees: [llength $gate_nets] nets, [llength $gated_cells] buffers"
 
 # The trees from the tap, from each branch root and from the host_clk pin
 lappend tree_nets [[$block findBTerm host_clk] getNet]
@@ -343,7 +366,9 @@ clock_tree_synthesis \
   -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $clock_buffers \
   -root_buf $clock_root_cell \
+  -sink_clustering_buffer $clock_leaf_cells \
   -sink_clustering_size $tree_cluster \
+  -max_slew $clock_max_slew \
   -max_skew $tree_max_skew \
   -apply_ndr root_only
 estimate_parasitics -placement
@@ -502,3 +527,54 @@ report_tns -min -digits 3
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Clock buffers by master, on the free clock and behind the gates, and the
+# gates themselves
+proc clock_side {iterm gate_master} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {core_clk host_clk}} {
+        return free
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq $gate_master} {
+      return gated
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set clock_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $clock_gate_cell} {
+    dict incr clock_cells "gate $master"
+    continue
+  }
+  if {![string match sg13g2_buf_* $master]} {
+    continue
+  }
+  set side [clock_side [$inst findITerm A] $clock_gate_cell]
+  if {$side ne ""} {
+    dict incr clock_cells "$side $master"
+  }
+}
+foreach key [lsort [dict keys $clock_cells]] {
+  puts [format "clock cells %-22s %6d" $key [dict get $clock_cells $key]]
+}

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/rc.tcl
 set_thread_count $threads
 
 # --------------------------------------------------------------------------
@@ -19,7 +20,7 @@ foreach lib $fast_lib_files {
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+corner_rc {slow fast}
 
 # --------------------------------------------------------------------------
 # Fill
@@ -58,10 +59,13 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 # Extraction and reports
 # --------------------------------------------------------------------------
 
-# The timer takes the extracted parasitics from the SPEF, at both corners.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+# Each corner's SPEF is the nominal extraction with its capacitance scaled.
+# The typical one is written for the clock report.
+set spef_files [dict create]
+foreach corner {slow typ fast} {
+  dict set spef_files $corner $results_dir/final_$corner.spef
+}
+extract_corners $results_dir/final.spef $spef_files {slow fast}
 
 report_design_area
 report_clock_latency -digits 3

@@ -21,7 +21,6 @@ foreach lib $lib_files {
 read_verilog $netlist
 link_design $top
 read_sdc $sdc_file
-source $rc_script
 set_dont_use $dont_use_cells
 
 # Synthesis buffers are removed, since placement and repair choose them

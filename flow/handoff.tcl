@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/rc.tcl
 set_thread_count $threads
 
 # One view a session: parasitics and liberty at HANDOFF_CORNER (slow or
@@ -31,13 +32,15 @@ if {$view ni {parasitics constraints liberty lef}} {
 # Parasitics
 # --------------------------------------------------------------------------
 
-# The platform has one rules set, calibrated at nominal, so both corners are
-# extracted with it. The kit's min, nom and max sets for OpenRCX give about
-# three times its capacitance on this layout and are not used.
+# The platform's rules set is calibrated at nominal, so each corner's file
+# is that extraction with the corner's capacitance scale. The kit's min, nom
+# and max sets for OpenRCX give about three times its capacitance on this
+# layout and are not used.
 if {$view eq "parasitics"} {
   read_db $final_db
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $handoff_dir/winterset_$corner.spef
+  set nominal $results_dir/handoff_nominal_$corner.spef
+  extract_corners $nominal [dict create $corner $handoff_dir/winterset_$corner.spef] {}
+  file delete $nominal
 }
 
 # --------------------------------------------------------------------------
@@ -79,7 +82,7 @@ if {$view eq "constraints"} {
   read_db $final_db
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
-  source $rc_script
+  corner_rc {slow fast}
   read_spef -corner slow $handoff_dir/winterset_slow.spef
   read_spef -corner fast $handoff_dir/winterset_fast.spef
 
@@ -190,13 +193,14 @@ if {$view eq "constraints"} {
 # Each corner in a session of its own, with only its libraries and SPEF, so
 # that the fast model gets no slow clock-to-output.
 if {$view eq "liberty"} {
+  define_corners $corner
   foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
   }
   read_db $final_db
   read_sdc $model_sdc
-  source $rc_script
-  read_spef $handoff_dir/winterset_$corner.spef
+  corner_rc $corner
+  read_spef -corner $corner $handoff_dir/winterset_$corner.spef
   write_timing_model -library_name winterset_$corner -cell_name winterset \
     $handoff_dir/winterset_$corner.lib
 }

@@ -5,18 +5,20 @@
 source flow/config.tcl
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/rc.tcl
 set_thread_count $threads
 
 # --------------------------------------------------------------------------
-# Design
+# Design at the slow corner
 # --------------------------------------------------------------------------
 
+define_corners slow
 foreach lib $lib_files {
   read_liberty $lib
 }
 read_db $results_dir/2_floorplan.odb
 read_sdc $sdc_file
-source $rc_script
+corner_rc slow
 set_dont_use $dont_use_cells
 
 # --------------------------------------------------------------------------

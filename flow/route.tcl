@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 source flow/lib.tcl
+source flow/rc.tcl
 set_thread_count $threads
 
 # --------------------------------------------------------------------------
@@ -20,7 +21,7 @@ foreach lib $fast_lib_files {
 read_db $results_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $rc_script
+corner_rc {slow fast}
 set_dont_use $dont_use_cells
 
 # --------------------------------------------------------------------------

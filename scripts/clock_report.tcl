@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/rc.tcl
 
 # --------------------------------------------------------------------------
 # Mode, corner, layout and limits
@@ -18,7 +19,7 @@ proc setting {name default} {
 set mode      [setting CLOCK_MODE func]
 set corner    [setting CLOCK_CORNER slow]
 set def_file  [setting CLOCK_DEF $results_dir/final.def]
-set spef_file [setting CLOCK_SPEF $results_dir/final.spef]
+set spef_file [setting CLOCK_SPEF $results_dir/final_$corner.spef]
 set sdc_mode  [setting CLOCK_SDC constraints/$mode.sdc]
 
 # Insertion delay and skew of core_clk, and the distance of each port
@@ -37,6 +38,7 @@ switch -- $corner {
 # A database of an earlier stage may be given instead, with its wires
 # estimated from the placement.
 set db_file [setting CLOCK_DB ""]
+define_corners $corner
 foreach lib $corner_libs {
   read_liberty $lib
 }
@@ -53,11 +55,11 @@ if {$db_file ne ""} {
 set ::clock_tree_built 1
 read_sdc $sdc_mode
 set_propagated_clock [all_clocks]
-source $rc_script
+corner_rc $corner
 if {$db_file ne ""} {
   estimate_parasitics -placement
 } else {
-  read_spef $spef_file
+  read_spef -corner $corner $spef_file
 }
 set block [ord::get_db_block]
 

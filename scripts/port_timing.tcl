@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/rc.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -26,12 +27,13 @@ switch -- $corner {
   default { error "port_timing.tcl: unknown corner $corner" }
 }
 
+define_corners $corner
 foreach lib $corner_libs {
   read_liberty $lib
 }
 read_db $results_dir/6_final.odb
 read_sdc $sdc_file
-source $rc_script
+corner_rc $corner
 
 # The slew at every input, clocks included, and the load at every output.
 # The load is set ahead of the SPEF, since a load set later is not timed
@@ -40,7 +42,7 @@ set port_slew 0.1
 set port_load 0.02
 set_input_transition $port_slew [all_inputs]
 set_load $port_load [all_outputs]
-read_spef $spef_file
+read_spef -corner $corner $spef_file
 
 # --------------------------------------------------------------------------
 # Ports

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/config.tcl
+source flow/rc.tcl
 
 # --------------------------------------------------------------------------
 # Mode, corner and layout
@@ -18,7 +19,7 @@ proc setting {name default} {
 set mode        [setting TIMING_MODE func]
 set corner      [setting TIMING_CORNER slow]
 set def_file    [setting TIMING_DEF $results_dir/final.def]
-set spef_file   [setting TIMING_SPEF $results_dir/final.spef]
+set spef_file   [setting TIMING_SPEF $results_dir/final_$corner.spef]
 set sdc_mode    [setting TIMING_SDC constraints/$mode.sdc]
 set report_file [setting TIMING_REPORT $results_dir/timing_paths_${mode}_${corner}.txt]
 
@@ -31,6 +32,7 @@ switch -- $corner {
   default { error "timing_paths.tcl: unknown corner $corner" }
 }
 
+define_corners $corner
 foreach lib $corner_libs {
   read_liberty $lib
 }
@@ -56,11 +58,10 @@ foreach command $exception_commands {
 }
 
 set_propagated_clock [all_clocks]
-source $rc_script
+corner_rc $corner
 
-# The SPEF is extracted once, with the platform's single set of rules, so
-# every corner takes the same parasitics and differs by its libraries.
-read_spef $spef_file
+# The corner's own SPEF, the nominal extraction with its capacitance scaled
+read_spef -corner $corner $spef_file
 
 set report [open $report_file w]
 proc out {{line ""}} {
