@@ -22,7 +22,7 @@ rtl_files := $(packages) $(filter-out $(packages),$(sort $(wildcard rtl/*.sv)))
 endif
 
 constraints   := $(sort $(wildcard constraints/*.sdc))
-flow_settings := $(wildcard flow/config.tcl flow/lib.tcl flow/scan.tcl) $(BUILD)/synth.sdc
+flow_settings := $(wildcard flow/config.tcl flow/lib.tcl flow/rc.tcl flow/scan.tcl) $(BUILD)/synth.sdc
 
 # ==========================================================================
 # Content stamps
