@@ -36,21 +36,37 @@ West branch     root ``sg13g2_buf_16`` beside the first trunk buffer, for
                 every sink west of the column
 Column branch   root beside the trunk buffer nearest the column, for the
                 banks' SRAMs and channel registers
-Leaf gates      ``sg13g2_slgcp_1``, at most six registers each
+Gated trees     each ``sg13g2_slgcp_1`` of the netlist at the centroid of
+                its registers, driving a tree of its own
 ==============  ==========================================================
 
-The netlist has 127 clock gates driving 8 to 2,299 registers each. Each gate
-is split by copying it onto the same ``CLK``, ``GATE`` and ``SCE`` nets
-until no copy drives more than six registers. The registers of a gate are
-divided by halving their set along its longer side, so that each copy serves
-a compact group and is placed at its centroid. The routed design has 2,435
-leaf gates, of which 2,223 drive six registers, 210 five and 2 four. A copy
-is named after its gate with the suffix ``_leaf`` and a number, and its
-output net likewise. The registers of one gate are spread by placement over
-150 um to 400 um per group of six, so the tree builder puts a buffer behind
-a copy where the wire is too long for it. These small trees are built before
-the trees above them, so that the gated registers are balanced against the
-free ones.
+The netlist has 127 clock gates driving 8 to 2,299 registers each, 14,396
+in all. Each gate is moved to the centroid of its registers and drives a
+tree of its own, which the tree builder makes with ``sg13g2_buf_4`` cells
+at the leaves and ``sg13g2_buf_8`` above them, at a slew aim of 0.15 ns.
+These trees are built first, so that the trees above see their delay and
+balance the gated registers against the free ones, and their buffers are
+then held against resizing, because the trees above would otherwise swap
+them for their own ``sg13g2_buf_16``. Behind a gate that is mostly enabled
+(the correlator delay line, the window and context reads) such buffers
+switch nearly every cycle. The trees above the gates thus end at 127 gate
+inputs and about 9,700 free registers and SRAM clocks, and take
+``sg13g2_buf_4`` or ``sg13g2_buf_8`` leaf drivers at a slew aim of 0.12 ns.
+
+A gate is copied only where its registers spread wider than the gate span
+of 1.5 mm (``gate_span``), one copy for each group within the span, found
+by halving the registers along the longer side. The span follows from the
+insertion budget. The tree from the tap to a free register takes 1.56 ns
+at the slow corner (trial t3 at the clock-tree stage: mean 2.487 ns, tap
+0.923 ns). A gate stands at least one buffer stage (0.17 ns) below the tap
+and adds its own delay of about 0.2 ns into the root buffer of its tree,
+so its tree may take 1.19 ns without raising the insertion delay of the
+whole clock. The gate drives only that root buffer beside it, so its drive
+does not bound the span. Over the 127 gated trees of that trial the
+builder's latency fits 0.19 ns + 0.66 ns/mm times the longer side of the
+registers' spread, which reaches 1.19 ns at 1.5 mm. The widest gates, of
+the sample windows, spread over 1.38 mm and reach 1.16 ns. No gate of the
+current placement is therefore copied.
 
 2. Budgets
 ==========
@@ -64,7 +80,8 @@ as follows.
 Part                        Budget (ns)  Basis
 ==========================  ===========  ==================================
 Trunk, pin to tap           1.2          2.7 mm, 5 stages of 0.19 ns, +5%
-Tap to registers            1.6          leaf gate, copy buffer and 6 to 7
+Tap to registers            1.6          clock gate and its tree, 1.19 ns
+                                         at most (section 1), or 6 to 7
                                          levels of about 0.17 ns, +5%
 Insertion delay             2.8          of the 3.0 ns allowed
 Skew                        0.6          builder's own limit 0.25 ns, the
@@ -79,9 +96,9 @@ about 17 ps. The ``sg13g2_buf_16`` takes about 0.17 ns at the slow corner
 into that load, which gives about 0.19 ns a stage and 1.0 ns for the trunk
 with derates.
 
-Below the tap, 21,000 registers at 8 loads a driver need at least five levels,
-and the leaf gate with the buffer behind it takes 0.4 ns to 0.8 ns at the
-slow corner. The tree builder is given a skew limit of 0.25 ns
+Below the tap, 24,000 registers at 8 loads a driver need at least five levels,
+and a gated register also waits for its gate and the gate's own tree,
+0.2 ns to 1.2 ns at the slow corner. The tree builder is given a skew limit of 0.25 ns
 (``tree_max_skew``), which leaves 0.35 ns of the 0.6 ns for the padding of
 the branches, whose mean is matched to within 0.04 ns, and for routing.
 
@@ -123,35 +140,39 @@ clock. Where the mode's constraints limit the slew of clock paths
 (``set_max_transition -clock_path``), every pin of the trees is also held to
 that limit. The limits can be tightened for a trial through the variables
 ``CLOCK_INSERTION_LIMIT``, ``CLOCK_SKEW_LIMIT`` and ``CLOCK_PORT_LIMIT``.
-The extraction is the flow's single rule set, read at every corner, so the
-figures at the fast and typical corners are estimates of the wire delay.
+Each corner reads its own SPEF, the flow's extraction with the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one, as the
+sign-off reads it.
 
 5. Results
 ==========
 
 The figures below are those of the routed design of the release run
-release-1.0 (die 3,060 um by 2,354 um), measured by ``make clock-report`` on
-the final DEF with its extracted parasitics. They are the same in both
-modes, since the modes differ only in period and case analysis of the test
-pins.
+release-1.1 (die 3,060 um by 2,354 um), measured by ``make clock-report`` on
+the final DEF with each corner's extracted parasitics. They are the same in
+both modes, since the modes differ only in period and case analysis of the
+test pins.
 
 ==================================  ========  ========  ========  =========
 Figure (ns)                         Slow      Typical   Fast      Limit
 ==================================  ========  ========  ========  =========
-``core_clk`` insertion delay        2.264     1.476     1.014     3.0
-``core_clk`` register skew          0.298     0.188     0.118     0.6
-Trunk, pin to tap (late)            0.822     0.535     0.373     1.2
-Sample-port registers from mean     -0.068    -0.066    -0.052    0.3
-Result-port registers from mean     +0.053    +0.038    +0.031    0.3
-Earliest SRAM clock from mean       -0.359    -0.225    -0.148
-Latest SRAM clock from mean         -0.018    -0.015    -0.010
-``host_clk`` insertion delay        0.449     0.286     0.194
-Worst slew at a register clock pin  0.084     0.056     0.038
+``core_clk`` insertion delay        2.898     1.819     1.211     3.0
+``core_clk`` register skew          0.534     0.318     0.201     0.6
+Trunk, pin to tap (late)            0.881     0.567     0.392     1.2
+Sample-port registers from mean     -0.228    -0.143    -0.088    0.3
+Result-port registers from mean     -0.058    +0.022    +0.028    0.3
+Earliest SRAM clock from mean       -0.246    -0.152    -0.100
+Latest SRAM clock from mean         -0.163    -0.069    -0.016
+``host_clk`` insertion delay        0.512     0.324     0.221
+Worst slew at a register clock pin  0.137     0.083     0.052
 ==================================  ========  ========  ========  =========
 
-The trunk takes 0.82 ns of its 1.2 ns, and the insertion delay stays
-0.74 ns under the limit. At every corner each SRAM clock arrives ahead of
-the mean of the registers, as the tree builder starts the macros earlier by
-their own clock delay. The constraints set no clock-path slew limit, so the
-slew figures are reported only. The sign-off's own skew figure
-(``clock_skew_ns``) was 0.387 ns, also under the 0.6 ns limit.
+The trunk takes 0.88 ns of its 1.2 ns. The gated trees reach 1.16 ns below
+their gates, and the free tree is padded to match, so the insertion delay
+is 0.10 ns under the limit and the skew 0.07 ns under its own. Release 1.0,
+whose gates were copied down to six registers, had 2.264 ns and 0.298 ns.
+At every corner each SRAM clock arrives ahead of the mean of the
+registers, as the tree builder starts the macros earlier by their own
+clock delay. The constraints set no clock-path slew limit, so the slew
+figures are reported only. The sign-off's own skew figure
+(``clock_skew_ns``) was 0.563 ns, under the 0.6 ns limit.

@@ -55,7 +55,7 @@ flow run that covers it. Bench runs are named by their ``+test=`` value.
    * - DR-7
      - medium
      - The insertion budget cannot be split as planned (3.1 ns in all).
-     - A trunk of at most 1.2 ns on a double-width rule, at most 1.6 ns below the tap, and leaf gates of six registers (doc/clocking.rst).
+     - A trunk of at most 1.2 ns on a double-width rule, at most 1.6 ns below the tap, and a tree of its own behind each clock gate within 1.19 ns (doc/clocking.rst).
      - run route-01 with ``scripts/clock_report.tcl``: insertion 2.685 ns, skew 0.310 ns at the slow corner, trunk 0.786 ns; below the tap 1.9 ns against the planned 1.6 ns
    * - DR-8
      - medium
@@ -92,7 +92,7 @@ The lesser observations and their outcome are listed below.
    * - Noise floor warm-up, early segment end and zero words are undefined.
      - Defined in spec 4.1, 4.3 and 4.5; covered by ``early`` and ``noise``.
    * - A clock gate drives about six flip-flops at 150 ps.
-     - Gates are split to six registers in the flow (doc/clocking.rst).
+     - Each gate drives only the root buffer of its own tree, placed beside it (doc/clocking.rst).
    * - 62% is the routed figure.
      - The outline allows 15% to 20% of growth (doc/floorplan.rst).
    * - TopMetal1 has a minimum density rule.

@@ -133,3 +133,23 @@ otherwise. Each run has a record in this folder.
      -
      -
      - release-1.0.rst, section 5
+   * - cts-trials-1.1
+     - working copies ahead of 2ef962c, on placements of release-1.0 and 1.1
+     - clock tree, six trials (t1 to t6)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.1.rst, section 3
+   * - release-1.1
+     - 2ef962c
+     - GDS, whole sign-off (SIGNOFF PASS), project checks, hand-off views
+     - +0.327
+     - 0
+     - +0.050
+     - 1,728 (none short of tracks)
+     - 0
+     - 2,889,777 cells, 61.36% routed
+     - release-1.1.rst
