@@ -210,16 +210,39 @@ Total                         424,011   129.868     62.936    0.042  192.846    
 Its register table puts 7,912 gated registers under 1 uW and 9,848
 registers on the ungated clock at 4 uW to 12 uW each, 67.8 mW together.
 
-6. Not run or open
+6. Later trials
+===============
+
+Two routed trials after the release run, each with the sign-off's power
+check alone (``--only power``, own ``--out``), tested the two causes named
+in section 4. Trial t7 had the placer draw the registers of one clock
+together (a placement hook in ``tools/layout_hooks.tcl``) and the free tree
+at a 0.15 ns slew aim. Trial t8 added ``sg13g2_buf_4`` alone at the free
+tree's leaves and in the gated trees. Both started from the synthesis and
+floorplan of this run, at four and eight threads.
+
+=====  ===========  =============  =========  =========  =========================
+Run    Power (mW)   Below 211.1    Gated      Free leaf  Flow setup / hold (ns)
+                                   buffers    buf_8
+=====  ===========  =============  =========  =========  =========================
+1.1    192.85       8.7%           6,664      431        +0.268 / +0.053
+t7     191.38       9.4%           6,439      418        +0.082 / +0.055
+t8     188.99       10.5%          6,244      199        +0.190 / +0.057
+=====  ===========  =============  =========  =========  =========================
+
+Trial t8 meets the target in power. It has had no whole sign-off, so the
+release stays at this run's layout.
+
+7. Not run or open
 ==================
 
-* The power target of 10% below release 1.0 is missed by 2.8 mW
-  (``signoff/pending``, power_recovery). One routed attempt was made. The
-  next is a placement that draws each gate's registers together, so that
-  the trees behind the enabled gates need fewer buffers.
-* The kit's extra DRC rules were not run on this GDS. The decks need up to
-  five hours alone on the machine, which did not fit beside the release
-  run in this session (``signoff/pending``, drc_extra_rules).
+* The power target of 10% below release 1.0 is missed by 2.8 mW in the
+  release (``signoff/pending``, power_recovery). Trial t8 (section 6) met
+  it at 188.99 mW without a whole sign-off.
+* The kit's extra DRC rules were started on this GDS after the release
+  run and stopped after 40 minutes, before any deck had ended, to free the
+  machine for the trials of section 6 (``signoff/pending``,
+  drc_extra_rules).
 * Power at the slow and fast corners was not computed.
 * The flow's extraction still differs from the sign-off's in capacitance
   (6% per net at the median on release 1.0's layout), so the flow read
