@@ -230,8 +230,23 @@ t7     191.38       9.4%           6,439      418        +0.082 / +0.055
 t8     188.99       10.5%          6,244      199        +0.190 / +0.057
 =====  ===========  =============  =========  =========  =========================
 
-Trial t8 meets the target in power. It has had no whole sign-off, so the
-release stays at this run's layout.
+A whole run of t8's settings followed: ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean clone of a candidate commit (243ccbb)
+that was not landed. The sign-off passed (``SIGNOFF PASS winterset: 29
+passed``) at 188.99 mW, with setup +0.193 ns, hold +0.056 ns and 61.07%
+routed utilization, and the final netlist was proved equal to the RTL. The
+project's clock report failed at the slow corner in both modes::
+
+    FAULT core_clk insertion delay 3.086 ns is over 3.000 ns
+    FAULT core_clk skew 0.637 ns is over 0.600 ns
+    CLOCK REPORT FAIL func slow: 2 faults
+
+The sign-off's own skew figure was 0.674 ns. The slower trees of t8
+(``sg13g2_buf_4`` alone, 0.15 ns slew aim) add 0.19 ns of insertion delay
+and 0.10 ns of skew to this run's 2.898 ns and 0.534 ns, so its power
+comes at the cost of two clock targets, and the release stays at this
+run's layout. A tree that keeps t8's placement and cells behind the gates
+but ``sg13g2_buf_8`` in the free tree's upper levels is the next attempt.
 
 7. Not run or open
 ==================

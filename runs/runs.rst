@@ -153,3 +153,14 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,889,777 cells, 61.36% routed
      - release-1.1.rst
+   * - power-trials-1.1
+     - working copies ahead of 243ccbb (not landed), on the synthesis of release-1.1
+     - t7 and t8 routed with the sign-off's power check, then t8 through
+       the whole sign-off (SIGNOFF PASS, clock report failed at slow)
+     - +0.193
+     - 0
+     - +0.056
+     -
+     - 0
+     - 61.07% routed
+     - release-1.1.rst, section 6
