@@ -6,6 +6,11 @@
 # setting of this tool belongs.
 proc layout_hook {point arguments} {
   switch -- $point {
+    place_start {
+      # Registers of one clock are drawn together, so that the tree behind
+      # each clock gate needs fewer buffers.
+      set_signoff_parts -clock_power 1
+    }
     cts_start {
       # Repair buffers against crosstalk are off, because no limit asks
       # for them and they crowd the routing.
