@@ -87,10 +87,11 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.sum
 
 # Placement and scan stitching
 $(BUILD)/place.sum: $(BUILD)/floorplan.done FORCE
-	$(call stamp,$@,$(BUILD)/floorplan.done flow/place.tcl $(flow_settings))
+	$(call stamp,$@,$(BUILD)/floorplan.done flow/place.tcl tools/layout_hooks.tcl $(flow_settings))
 
 $(BUILD)/place.done: $(BUILD)/place.sum
-	$(call stages,flow/place.tcl)
+	@echo "layout: flow/place.tcl"
+	@$(call hooked_layout,flow/place.tcl,$(BUILD)/place.log)
 	cp $< $@
 
 $(BUILD)/3_place.png: $(BUILD)/place.done flow/image.tcl

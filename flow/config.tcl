@@ -231,7 +231,7 @@ set branch_pad_cells {
 # (doc/clocking.rst), each with a tree of its own
 set clock_gate_cell  sg13g2_slgcp_1
 set gate_span        1500.0
-set gated_buffers    {sg13g2_buf_4 sg13g2_buf_8}
+set gated_buffers    {sg13g2_buf_4}
 set gated_root_cell  sg13g2_buf_8
 set gated_leaf_cells {sg13g2_buf_4}
 set gated_max_slew   0.15
@@ -239,8 +239,8 @@ set gated_max_slew   0.15
 # Tree below the tap and the branch roots
 set clock_buffers    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_cell  sg13g2_buf_16
-set clock_leaf_cells {sg13g2_buf_4 sg13g2_buf_8}
-set clock_max_slew   0.12
+set clock_leaf_cells {sg13g2_buf_4}
+set clock_max_slew   0.15
 set tree_cluster     8
 set tree_max_skew    0.25
 

@@ -26,6 +26,9 @@ set_dont_use $dont_use_cells
 # --------------------------------------------------------------------------
 
 source flow/regions.tcl
+if {[info commands layout_hook] ne ""} {
+  layout_hook place_start {}
+}
 global_placement -density $place_density -random_seed $place_seed
 scan_stitch
 set block [ord::get_db_block]
