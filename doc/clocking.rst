@@ -42,8 +42,8 @@ Gated trees     each ``sg13g2_slgcp_1`` of the netlist at the centroid of
 
 The netlist has 127 clock gates driving 8 to 2,299 registers each, 14,396
 in all. Each gate is moved to the centroid of its registers and drives a
-tree of its own, which the tree builder makes with ``sg13g2_buf_4`` cells
-at the leaves and ``sg13g2_buf_8`` above them, at a slew aim of 0.15 ns.
+tree of its own, which the tree builder makes with an ``sg13g2_buf_8`` at
+the root and ``sg13g2_buf_4`` cells below it, at a slew aim of 0.15 ns.
 These trees are built first, so that the trees above see their delay and
 balance the gated registers against the free ones, and their buffers are
 then held against resizing, because the trees above would otherwise swap
@@ -51,7 +51,21 @@ them for their own ``sg13g2_buf_16``. Behind a gate that is mostly enabled
 (the correlator delay line, the window and context reads) such buffers
 switch nearly every cycle. The trees above the gates thus end at 127 gate
 inputs and about 9,700 free registers and SRAM clocks, and take
-``sg13g2_buf_4`` or ``sg13g2_buf_8`` leaf drivers at a slew aim of 0.12 ns.
+``sg13g2_buf_4`` leaf drivers at a slew aim of 0.15 ns.
+
+The gated trees are built by the registers' places alone
+(``-no_timing``). The registers of one gate are spread widely: those of a
+context entry over about 0.5 mm by 0.9 mm and those of a sample window
+over 0.8 mm by 1.3 mm, since the placer keeps each bit beside the read
+logic that it feeds, and the placer's option to draw a clock's registers
+together changed these spreads by at most 6% a gate and 0.4% in sum
+(trial t8 against release run release-1.1). Where the builder was free to plan skew on purpose for the data
+paths, it gave such registers a leaf buffer each: the context read stage
+had 148 leaf buffers for 155 registers, and the gated trees 6,244 buffers
+in all (trial t8). By place alone they take 4,011, the gated buffers' power
+fell from 12.6 to 10.1 mW, and timing repair after the tree meets setup
+with some 1,800 more data buffers than before (trial t9, run record
+release-1.1b).
 
 A gate is copied only where its registers spread wider than the gate span
 of 1.5 mm (``gate_span``), one copy for each group within the span, found

@@ -321,6 +321,12 @@ detailed_placement
 
 # Each gate drives a tree of its own, built first so that the trees above
 # see its delay and balance the gated registers against the free ones.
+# The gated trees are built by the registers' places alone (-no_timing).
+# Left to plan skew on purpose, the builder gave single registers of the
+# widely spread gates a leaf buffer each (the context read stage: 148 leaf
+# buffers for 155 registers) and 6,244 buffers in all; by place alone it
+# took 4,011, and timing repair after the tree met setup (doc/clocking.rst,
+# section 1).
 set gate_nets {}
 foreach gate [insts_of_master $clock_gate_cell] {
   set net [[$gate findITerm GCLK] getNet]
@@ -337,6 +343,7 @@ clock_tree_synthesis \
   -sink_clustering_size $tree_cluster \
   -max_slew $gated_max_slew \
   -max_skew $tree_max_skew \
+  -no_timing \
   -apply_ndr none
 
 # The trees above would otherwise resize the gated trees' buffers to their
