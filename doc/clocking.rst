@@ -59,13 +59,13 @@ context entry over about 0.5 mm by 0.9 mm and those of a sample window
 over 0.8 mm by 1.3 mm, since the placer keeps each bit beside the read
 logic that it feeds, and the placer's option to draw a clock's registers
 together changed these spreads by at most 6% a gate and 0.4% in sum
-(trial t8 against release run release-1.1). Where the builder was free to plan skew on purpose for the data
-paths, it gave such registers a leaf buffer each: the context read stage
-had 148 leaf buffers for 155 registers, and the gated trees 6,244 buffers
-in all (trial t8). By place alone they take 4,011, the gated buffers' power
-fell from 12.6 to 10.1 mW, and timing repair after the tree meets setup
-with some 1,800 more data buffers than before (trial t9, run record
-release-1.1b).
+(trial t8 against release run release-1.1). Where the builder was free to
+plan skew on purpose for the data paths, it gave such registers a leaf
+buffer each: the context read stage had 148 leaf buffers for 155
+registers, and the gated trees 6,244 buffers in all (trial t8). By place
+alone they take 4,011, the gated buffers' power fell from 12.6 to
+10.1 mW, and timing repair after the tree meets setup with some 1,800
+more data buffers than before (trial t9, run record release-1.1b).
 
 A gate is copied only where its registers spread wider than the gate span
 of 1.5 mm (``gate_span``), one copy for each group within the span, found
@@ -162,31 +162,35 @@ sign-off reads it.
 ==========
 
 The figures below are those of the routed design of the release run
-release-1.1 (die 3,060 um by 2,354 um), measured by ``make clock-report`` on
-the final DEF with each corner's extracted parasitics. They are the same in
-both modes, since the modes differ only in period and case analysis of the
-test pins.
+release-1.1b (die 3,060 um by 2,354 um), measured by ``make clock-report``
+on the final DEF with each corner's extracted parasitics. They are the
+same in both modes, since the modes differ only in period and case
+analysis of the test pins.
 
 ==================================  ========  ========  ========  =========
 Figure (ns)                         Slow      Typical   Fast      Limit
 ==================================  ========  ========  ========  =========
-``core_clk`` insertion delay        2.898     1.819     1.211     3.0
-``core_clk`` register skew          0.534     0.318     0.201     0.6
-Trunk, pin to tap (late)            0.881     0.567     0.392     1.2
-Sample-port registers from mean     -0.228    -0.143    -0.088    0.3
-Result-port registers from mean     -0.058    +0.022    +0.028    0.3
-Earliest SRAM clock from mean       -0.246    -0.152    -0.100
-Latest SRAM clock from mean         -0.163    -0.069    -0.016
-``host_clk`` insertion delay        0.512     0.324     0.221
-Worst slew at a register clock pin  0.137     0.083     0.052
+``core_clk`` insertion delay        2.939     1.821     1.224     3.0
+``core_clk`` register skew          0.438     0.258     0.190     0.6
+Trunk, pin to tap (late)            0.868     0.557     0.385     1.2
+Sample-port registers from mean     -0.184    -0.089    +0.048    0.3
+Result-port registers from mean     -0.056    -0.026    +0.014    0.3
+Earliest SRAM clock from mean       -0.101    -0.055    -0.023
+Latest SRAM clock from mean         +0.011    +0.028    +0.054
+``host_clk`` insertion delay        0.518     0.323     0.216
+Worst slew at a register clock pin  0.132     0.082     0.053
 ==================================  ========  ========  ========  =========
 
-The trunk takes 0.88 ns of its 1.2 ns. The gated trees reach 1.16 ns below
-their gates, and the free tree is padded to match, so the insertion delay
-is 0.10 ns under the limit and the skew 0.07 ns under its own. Release 1.0,
-whose gates were copied down to six registers, had 2.264 ns and 0.298 ns.
-At every corner each SRAM clock arrives ahead of the mean of the
-registers, as the tree builder starts the macros earlier by their own
-clock delay. The constraints set no clock-path slew limit, so the slew
-figures are reported only. The sign-off's own skew figure
-(``clock_skew_ns``) was 0.563 ns, under the 0.6 ns limit.
+The trunk takes 0.87 ns of its 1.2 ns. The gated trees reach up to
+1.48 ns below their gates' outputs (a sample window, from 1.28 ns to
+2.76 ns late, by a script over the routed database), over the 1.19 ns of
+section 1 at which they would raise nothing, and the free tree is padded
+to match, so the insertion delay is 0.06 ns under the limit and the skew
+0.16 ns under its own. The
+first candidate of release 1.1, whose gated trees planned skew for the
+data paths, had 2.898 ns and 0.534 ns, and release 1.0, whose gates were
+copied down to six registers, 2.264 ns and 0.298 ns. The SRAM clocks lie
+within 0.11 ns of the mean of the registers at every corner. The
+constraints set no clock-path slew limit, so the slew figures are reported
+only. The sign-off's own skew figure (``clock_skew_ns``) was 0.467 ns,
+under the 0.6 ns limit.

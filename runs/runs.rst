@@ -164,3 +164,34 @@ otherwise. Each run has a record in this folder.
      - 0
      - 61.07% routed
      - release-1.1.rst, section 6
+   * - extra-drc-02
+     - 2ef962c, on the GDS of release-1.1
+     - the kit's extra DRC rules, stopped after 1 h 59 min for release-1.1b
+     -
+     -
+     -
+     -
+     - 0 in extra1, extra2, extra4; three decks not ended
+     -
+     - extra-drc-02.rst
+   * - power-trials-1.1b
+     - working copies of 0f4c793's settings, on the placement of t8
+     - clock tree (t9a, t9b, t9, t10), t9 routed with the sign-off's power,
+       slack, clocks and electrical checks
+     - +0.184
+     - 0
+     - +0.054
+     -
+     - 0
+     - 60.65% routed
+     - release-1.1b.rst, section 3
+   * - release-1.1b
+     - 0f4c793
+     - GDS, whole sign-off (SIGNOFF PASS), project checks, hand-off views
+     - +0.184
+     - 0
+     - +0.054
+     - 1,436 (none short of tracks)
+     - 0
+     - 2,839,777 cells, 60.65% routed
+     - release-1.1b.rst
