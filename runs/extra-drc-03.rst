@@ -16,9 +16,11 @@ extra_rules = true`` and ``patience = 30``, with its own output folder::
 
     signoff run signoff/extra.toml --only drc -j 10 --out OUT
 
-With ten jobs at a time, the six extra decks start with the main rules,
-each on one core. The run started at 21:48 UTC; its checks of the GDS
-against the database took the first 17 minutes.
+The run started at 21:48 UTC, and its checks of the GDS against the
+database took the first 19 minutes. At 22:07 four extra decks (extra0,
+extra1, extra2, extra4) started, each on one core; extra3 and extra5 wait
+for a slot, as in run extra-drc-02 with six jobs, so ten jobs did not
+start them sooner.
 
 2. Result
 =========
