@@ -2,9 +2,9 @@
 .. release-1.1b.rst  Release run of version 1.1, second candidate
 .. ==========================================================================
 
-=====================================================
+======================================================
 Run release-1.1b: release of version 1.1 (candidate 2)
-=====================================================
+======================================================
 
 1. Run
 ======
