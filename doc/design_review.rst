@@ -56,7 +56,7 @@ flow run that covers it. Bench runs are named by their ``+test=`` value.
      - medium
      - The insertion budget cannot be split as planned (3.1 ns in all).
      - A trunk of at most 1.2 ns on a double-width rule, at most 1.6 ns below the tap, and a tree of its own behind each clock gate within 1.19 ns (doc/clocking.rst).
-     - run route-01 with ``scripts/clock_report.tcl``: insertion 2.685 ns, skew 0.310 ns at the slow corner, trunk 0.786 ns; below the tap 1.9 ns against the planned 1.6 ns
+     - run route-01 with ``scripts/clock_report.tcl``: insertion 2.685 ns, skew 0.310 ns at the slow corner, trunk 0.786 ns; below the tap 1.9 ns against the planned 1.6 ns; release run release-1.1b: insertion 2.939 ns, skew 0.438 ns, trunk 0.868 ns, gated trees up to 1.48 ns below their gates (over the 1.19 ns planned) with the free tree padded to match
    * - DR-8
      - medium
      - The west strip is clocked about 1.3 ns before the lanes.
