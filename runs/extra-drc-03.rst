@@ -25,5 +25,33 @@ start them sooner.
 2. Result
 =========
 
-No deck had ended when this record was written. The row drc_extra_rules
-stays in ``signoff/pending`` until every deck has ended without error.
+At 00:07 UTC, when the session had to land, extra0 had run 2 h 0 min
+without ending, and the run ends with the session; so does its second
+pass of the main rules, which passed on the same GDS in the release run.
+
+Five of the six extra decks ended with no error::
+
+    extra1: Number of DRC errors for maximum rule set: 0, completed in 1810.4 seconds
+    extra2: Number of DRC errors for maximum rule set: 0, completed in 3603.14 seconds
+    extra3: Number of DRC errors for maximum rule set: 0, completed in 3182.24 seconds
+    extra4: Number of DRC errors for maximum rule set: 0, completed in 5496.55 seconds
+    extra5: Number of DRC errors for maximum rule set: 0, completed in 2035.66 seconds
+
+========  ============  ===========  ==================================
+Deck      Started       Ran          Result
+========  ============  ===========  ==================================
+extra0    22:07         2 h 0 min    not ended     
+extra1    22:07         30 min       0 errors, 2.2 GB
+extra2    22:07         60 min       0 errors, 3.0 GB
+extra3    22:37         53 min       0 errors, 3.7 GB
+extra4    22:07         92 min       0 errors, 5.1 GB
+extra5    23:07         34 min       0 errors, 5.6 GB
+========  ============  ===========  ==================================
+
+The five decks that ended here gave the same count as on the earlier GDS
+files where they ended (runs extra-drc-01 and extra-drc-02), in times
+within 14% of those runs.
+extra0 has not ended in any run here: 1 h 55 min on the release 1.0
+GDS, 1 h 41 min and 2 h 0 min on the two GDS files of release 1.1, each
+on one core of the sign-off's flat run. The row drc_extra_rules stays in
+``signoff/pending`` until it has ended without error on the release GDS.

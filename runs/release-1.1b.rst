@@ -197,8 +197,9 @@ Total                         422,496   125.289     61.199    0.040  186.527    
 6. Not run or open
 ==================
 
-* The kit's extra DRC rules are not part of the sign-off run. They were
-  started on this run's GDS after it (run extra-drc-03); the run on the
+* The kit's extra DRC rules are not part of the sign-off run. Started on
+  this run's GDS after it, five of the six decks ended with no error and
+  extra0 had not ended after 2 h 0 min (run extra-drc-03). The run on the
   first candidate's GDS was stopped for this one (run extra-drc-02).
 * Power at the slow and fast corners was not computed.
 * The flow's clock wire estimate is the platform's (0.145 fF/um); the

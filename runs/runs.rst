@@ -195,3 +195,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,839,777 cells, 60.65% routed
      - release-1.1b.rst
+   * - extra-drc-03
+     - 0f4c793, on the GDS of release-1.1b
+     - the kit's extra DRC rules; extra0 not ended after 2 h 0 min
+     -
+     -
+     -
+     -
+     - 0 in extra1 to extra5
+     -
+     - extra-drc-03.rst
