@@ -199,8 +199,10 @@ Total                         422,496   125.289     61.199    0.040  186.527    
 
 * The kit's extra DRC rules are not part of the sign-off run. Started on
   this run's GDS after it, five of the six decks ended with no error and
-  extra0 had not ended after 2 h 0 min (run extra-drc-03). The run on the
-  first candidate's GDS was stopped for this one (run extra-drc-02).
+  extra0 had not ended after 2 h 0 min (run extra-drc-03). Run again on
+  the same GDS in a session of their own, all six ended with no error,
+  extra0 in 2 h 12.8 min (run extra-drc-04). The run on the first
+  candidate's GDS was stopped for this one (run extra-drc-02).
 * Power at the slow and fast corners was not computed.
 * The flow's clock wire estimate is the platform's (0.145 fF/um); the
   clock nets of trial t8 were routed 36% on Metal3 and 40% on Metal4 in

@@ -205,3 +205,14 @@ otherwise. Each run has a record in this folder.
      - 0 in extra1 to extra5
      -
      - extra-drc-03.rst
+   * - extra-drc-04
+     - 0f4c793, on the GDS of release-1.1b
+     - the kit's extra DRC rules to the end, alone on the machine; extra0
+       ended in 2 h 12.8 min
+     -
+     -
+     -
+     -
+     - 0 in all six decks
+     -
+     - extra-drc-04.rst
