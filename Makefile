@@ -264,6 +264,55 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 
+# ==========================================================================
+# Release 1.2: the counter clear as a functional ECO
+# ==========================================================================
+
+# The patches of eco/patches apply, in the order of their names, to a copy
+# of the release 1.1 RTL, model and bench under build/eco/tree, which gets
+# a design.json of its own. A patch that does not apply exactly, with no
+# offset or fuzz, stops make.
+ECO      := build/eco
+ECO_TREE := $(ECO)/tree
+
+eco_patches := $(sort $(wildcard eco/patches/*.patch))
+eco_sources := $(rtl_files) $(sort $(wildcard model/*.py)) $(bench_files) design.json
+
+.PHONY: eco-tree eco-synth eco-bench
+
+eco-tree: $(ECO_TREE)/design.json
+
+$(ECO)/tree.sum: FORCE
+	$(call stamp,$@,$(eco_sources) $(eco_patches) eco/design_json.py)
+
+$(ECO_TREE)/design.json: $(ECO)/tree.sum
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r rtl model tb $(ECO_TREE)/
+	@for patch in $(eco_patches); do \
+	  echo "eco-tree: $$patch"; \
+	  if ! patch -d $(ECO_TREE) -p1 -F0 -N --no-backup-if-mismatch -r - -s -i $(CURDIR)/$$patch > $(ECO)/patch.log 2>&1 \
+	     || grep -q -i -e offset -e fuzz -e hunk -e reversed $(ECO)/patch.log; then \
+	    cat $(ECO)/patch.log; echo "eco-tree: $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	python3 eco/design_json.py design.json $(ECO_TREE) > $@.new
+	mv $@.new $@
+
+# The patched RTL in design.json's order
+eco_rtl_files = $(shell cd $(ECO_TREE) && tclsh $(CURDIR)/scripts/design.tcl files)
+
+# Synthesis of the patched RTL, with the release's script and settings
+eco-synth: $(ECO)/synth/synth.v
+
+$(ECO)/synth.sum: $(ECO_TREE)/design.json FORCE
+	$(call stamp,$@,$(eco_rtl_files) constraints/func.sdc constraints/winterset.sdc tools/synth.tcl)
+
+$(ECO)/synth/synth.v: $(ECO)/synth.sum
+	mkdir -p $(ECO)/synth
+	$(call synthesize,$(ECO)/synth,$(eco_rtl_files))
+	@cat $(ECO)/synth/synth_units.txt
+
 # Four-state reset check and scan shift check
 include tools/checks.mk
 

@@ -6,6 +6,13 @@
 Winterset-BSD interfaces
 =========================
 
+This document describes release 1.2, whose ``ID`` reads 0x57530002. Release
+1.2 adds the counter clear (``CTRL.clear`` and ``CTRL.clear_pending``,
+section 5.4) and changes no port, clock, mode, timing budget or other
+register. ``ID`` 0x57530001 (releases 1.0 and 1.1) has no counter clear: its
+``CTRL`` bits 1 and 2 read 0 and a write to bit 1 is ignored, and its
+counters are cleared only by the core reset.
+
 1. Ports
 ========
 
@@ -166,8 +173,8 @@ acknowledged and ignored.
 ====  ===========  ======  ==========  ===================================================
 Addr  Name         Access  Reset       Side effects
 ====  ===========  ======  ==========  ===================================================
-0x00  ID           RO      0x57530001  none
-0x01  CTRL         RW      0x00000000  a write starts a configuration transfer
+0x00  ID           RO      0x57530002  none
+0x01  CTRL         RW      0x00000000  a write starts a configuration transfer, and bit 1 asks for a counter clear
 0x02  CORR_CFG     RW      0x01000C18  a write starts a configuration transfer
 0x03  LANE_CFG     RW      0x00762483  a write starts a configuration transfer
 0x04  LOCK_CFG     RW      0x002800A0  a write starts a configuration transfer
@@ -200,28 +207,30 @@ core reset. Writes to RO registers are acknowledged and ignored.
 The fields of the host-domain registers are listed below. Bits that are not
 listed read zero and ignore writes.
 
-===========  =====  ============  ======  ==========  ==============================================
-Register     Bits   Field         Access  Reset       Meaning
-===========  =====  ============  ======  ==========  ==============================================
-ID           31:0   id            RO      0x57530001  block identifier
-CTRL         0      enable        RW      0           the core accepts samples
-CORR_CFG     7:0    thresh        RW      0x18        peak threshold over the floor, 1/8 steps
-CORR_CFG     13:8   flag_share    RW      0x0C        start-flag share of the peak, 1/64 steps
-CORR_CFG     31:16  floor_init    RW      0x0100      noise floor at each segment start
-LANE_CFG     3:0    kp            RW      0x3         phase loop, proportional shift
-LANE_CFG     7:4    ki            RW      0x8         phase loop, integral shift
-LANE_CFG     11:8   kt            RW      0x4         timing loop shift
-LANE_CFG     15:12  kp_acq        RW      0x2         proportional shift for the first 24 issues
-LANE_CFG     19:16  ki_acq        RW      0x6         integral shift for the first 24 issues
-LANE_CFG     23:20  rel_shift     RW      0x7         reliability shift
-LANE_CFG     27:24  flag_max_err  RW      0x0         start-flag bit errors allowed
-LOCK_CFG     10:0   lock_min      RW      0x0A0       lock metric below which a burst is dropped
-LOCK_CFG     23:16  lock_start    RW      0x28        first issue of the lock test
-IRQ_EN       2:0    enable        RW      0x0         interrupt enables, bits as in IRQ_STAT
-IRQ_STAT     0      overflow      W1C     0           a candidate was dropped by overflow
-IRQ_STAT     1      early_end     W1C     0           a segment ended early on a tag change
-IRQ_STAT     2      discard       W1C     0           a record was discarded (status 2 or 3)
-===========  =====  ============  ======  ==========  ==============================================
+===========  =====  =============  ======  ==========  ==============================================
+Register     Bits   Field          Access  Reset       Meaning
+===========  =====  =============  ======  ==========  ==============================================
+ID           31:0   id             RO      0x57530002  block identifier, release 1.2
+CTRL         0      enable         RW      0           the core accepts samples
+CTRL         1      clear          WO      0           1 asks for a clear of every counter; reads 0
+CTRL         2      clear_pending  RO      0           a clear request is held and not yet acknowledged
+CORR_CFG     7:0    thresh         RW      0x18        peak threshold over the floor, 1/8 steps
+CORR_CFG     13:8   flag_share     RW      0x0C        start-flag share of the peak, 1/64 steps
+CORR_CFG     31:16  floor_init     RW      0x0100      noise floor at each segment start
+LANE_CFG     3:0    kp             RW      0x3         phase loop, proportional shift
+LANE_CFG     7:4    ki             RW      0x8         phase loop, integral shift
+LANE_CFG     11:8   kt             RW      0x4         timing loop shift
+LANE_CFG     15:12  kp_acq         RW      0x2         proportional shift for the first 24 issues
+LANE_CFG     19:16  ki_acq         RW      0x6         integral shift for the first 24 issues
+LANE_CFG     23:20  rel_shift      RW      0x7         reliability shift
+LANE_CFG     27:24  flag_max_err   RW      0x0         start-flag bit errors allowed
+LOCK_CFG     10:0   lock_min       RW      0x0A0       lock metric below which a burst is dropped
+LOCK_CFG     23:16  lock_start     RW      0x28        first issue of the lock test
+IRQ_EN       2:0    enable         RW      0x0         interrupt enables, bits as in IRQ_STAT
+IRQ_STAT     0      overflow       W1C     0           a candidate was dropped by overflow
+IRQ_STAT     1      early_end      W1C     0           a segment ended early on a tag change
+IRQ_STAT     2      discard        W1C     0           a record was discarded (status 2 or 3)
+===========  =====  =============  ======  ==========  ==============================================
 
 The use of each configuration field is defined in the block specification,
 sections 4.3 and 4.6. ``CTRL``, ``CORR_CFG``, ``LANE_CFG`` and ``LOCK_CFG``
@@ -240,7 +249,10 @@ reset.
 -----------------------
 
 The core-domain registers are listed below. Every counter is 32 bits wide,
-wraps, and is cleared only by the core reset.
+wraps, and is cleared by the core reset and by a counter clear (section
+5.4). Each event is counted in one ``core_clk`` cycle, the cycle of its
+increment. A record counts in ``REC_SENT`` in the cycle after the transfer
+of its last word.
 
 ===========  ==============================================================
 Register     Content
@@ -264,6 +276,58 @@ Register file ports 0 to ``LANES - 1`` belong to the lanes and port
 ports 0 to 2 where those are built. With ``LANES = 1`` the lane 1 counters
 and ``BYPASS_L0P2`` read zero, and with ``LANES = 3`` reads by lane 2 and
 writes of port 3 are not counted.
+
+5.4 Counter clear
+-----------------
+
+A write to ``CTRL`` with bit 1 set asks for a clear of the counters. Like
+every write to the set, it starts a configuration transfer (section 5.2),
+and the request rides on that transfer as one more held bit of the set. The
+host domain holds the request from the write until the host has received
+the acknowledge of a transfer that carried it, and ``CTRL.clear_pending``
+reads 1 for that time and 0 after. ``CTRL.clear`` always reads 0, so a
+read-modify-write of ``CTRL`` does not ask for a second clear. A write to
+``CTRL`` with bit 1 clear neither asks for a clear nor withdraws one that
+is held, and writes that ask while one is held merge with it into one
+clear.
+
+The core loads the set in one ``core_clk`` cycle, the load cycle ``L``
+(section 5.2). It registers a request that the set carries in that cycle,
+and in the next one, the clear cycle ``L + 1``, it loads every counter of
+section 5.3 (``SEGMENTS`` to ``BUBBLES`` and the six ``BYPASS_LlPp``) with
+that cycle's increment instead of its sum. An event whose increment falls
+in cycle ``L`` or before is counted before the clear, and one in cycle
+``L + 1`` or after is counted after it, so no event is lost or counted
+twice. A write that also clears ``CTRL.enable`` shows the load cycle at the
+ports: ``smp_ready`` is low from cycle ``L + 2`` (section 2). ``STATUS``,
+``IRQ_STAT``, interrupt events not yet in ``IRQ_STAT``, the configuration
+and the records in flight are not changed by a clear. A transfer that
+carries no request, the one after each reset included, leaves the counters
+alone.
+
+Work that is still open at the clear, records in the ring and contexts that
+are still running, is counted after it. The firmware reads the counts of
+one capture with the sequence below.
+
+1. Hold the samples that follow the capture (the upstream keeps
+   ``smp_valid`` low, or ``CTRL.enable`` is cleared).
+2. Read ``CAND_QUEUED``, ``REC_SENT``, ``REC_FLAG`` and ``REC_LOCK`` until
+   ``CAND_QUEUED`` equals ``REC_SENT + REC_FLAG + REC_LOCK``: every queued
+   candidate has then closed and its record has been sent or discarded.
+3. Read the counters.
+4. Write ``CTRL`` with bit 1 set and the wanted ``enable``, and read
+   ``CTRL`` until ``clear_pending`` is 0.
+5. Release the samples of the next capture.
+
+The request is cleared by the host reset alone. During a core reset the
+host end of the transfer is held in reset, so a write to ``CTRL`` is
+acknowledged at once (section 7), and a request that is held at a core
+reset or written during one rides on the transfer of the whole set that
+follows the release, several such writes merging into one clear. A host
+reset drops a request whose set the core had not loaded. The core's
+register of the request is cleared by the core reset alone, and every
+counter follows that one register, so a host reset in any cycle of a
+transfer clears every counter or none.
 
 6. Resets
 =========
@@ -310,6 +374,10 @@ SRAM contents                           kept, never read before written again  k
 Samples of open segments, records       lost, and a record cut short on the    unaffected, records keep draining
 in the ring                             stream is not completed
 Host registers 0x00 to 0x06             kept                                   reset values
+Held clear request                      kept, and it rides on the transfer     cleared; a request whose set the
+(``CTRL.clear_pending``)                that follows the release               core had not loaded is dropped
+Core register of the clear request      cleared                                kept, so a clear that the core has
+                                                                               registered still takes place
 ``reg_ack``, ``reg_rdata``,             unaffected                             0
 ``reg_irq``
 Handshakes of every crossing            cleared at both ends                   cleared at both ends
@@ -341,6 +409,41 @@ gives the same results.
      - The write is acknowledged when the running transfer has finished,
        and a transfer of the whole new set follows. Reads of these
        registers do not wait.
+   * - A counter clear in the cycle of an event on a counter
+     - An event whose increment falls in the load cycle or before is
+       counted before the clear, and one in the clear cycle or after is
+       counted after it (section 5.4). No event is lost or counted twice.
+   * - A snapshot taken in the clear cycle
+     - It returns the count before the clear, with every event up to the
+       load cycle.
+   * - A read-modify-write of ``CTRL`` while the transfer that carries a
+       clear is running
+     - The read returns ``clear`` as 0 and ``clear_pending`` as 1, so the
+       write asks for no clear. It waits until the running transfer has
+       finished and starts a transfer of its own, which carries no request.
+       The counters are cleared once.
+   * - A write to ``CORR_CFG``, ``LANE_CFG`` or ``LOCK_CFG`` while a clear
+       is pending
+     - The write waits for a running transfer as usual. The request stays
+       held, and the transfer that carries it clears once. If the request
+       has not been carried yet (during a core reset), the new set and the
+       request ride on one transfer.
+   * - A write to ``CTRL`` with bit 1 set before a core reset, while its
+       transfer runs into the reset, during the reset, or in the first
+       cycle after it ends
+     - The request stays held through the reset and rides on the transfer
+       of the whole set that follows the release, and ``clear_pending``
+       reads 1 until that transfer is acknowledged. Several requests
+       merge into one clear. A clear that the core has already registered
+       still takes place unless the core reset clears its register, which
+       clears the counters itself. A write in the first cycle after the
+       reset ends is held until the host end has left reset, then
+       acknowledged and carried as usual.
+   * - A host reset in any cycle of a transfer that carries a clear
+     - Every counter is cleared or none is. The clear takes place if the
+       core had registered the request before the host reset reached the
+       core end of the crossing, and is dropped otherwise. The transfer of
+       the default set that follows the release carries no request.
    * - A write of 1 to an ``IRQ_STAT`` bit in the ``host_clk`` cycle in
        which its event arrives
      - The event wins, and the bit stays set.

@@ -388,7 +388,11 @@ Configuration is specified in the interface document, section 5.2.
 7. Registers
 ============
 
-The registers are specified in the interface document, section 5.
+The registers are specified in the interface document, section 5. Release
+1.2 (``ID`` 0x57530002) adds the counter clear of its section 5.4, which
+loads every counter of section 5.3 with the increment of the clear cycle.
+The counters of release 1.0 and 1.1 (``ID`` 0x57530001) are cleared by the
+core reset alone.
 
 8. Unit interfaces
 ==================
