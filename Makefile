@@ -4,7 +4,22 @@
 
 include tools/flow.mk
 
-BUILD := build/winterset
+# Release 1.1 is built in build/winterset. With LAYOUT=eco every target
+# below works on release 1.2, the ECO of that database, in build/eco,
+# with the RTL and bench of the patched copy.
+LAYOUT   ?= release
+RELEASE  := build/winterset
+ECO      := build/eco
+ECO_TREE := $(ECO)/tree
+
+ifeq ($(LAYOUT),eco)
+BUILD       := $(ECO)
+DESIGN_JSON := $(ECO_TREE)/design.json
+else
+BUILD       := $(RELEASE)
+DESIGN_JSON := design.json
+endif
+export DESIGN_JSON
 
 .PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
@@ -14,7 +29,7 @@ BUILD := build/winterset
 # ==========================================================================
 
 # Packages are read first where no design.json gives the order yet.
-ifneq ($(wildcard design.json),)
+ifneq ($(wildcard $(DESIGN_JSON)),)
 rtl_files := $(shell tclsh scripts/design.tcl files)
 else
 packages  := rtl/wbsd_pkg.sv $(wildcard rtl/wbsd_tables_pkg.sv)
@@ -74,6 +89,8 @@ define stages
 done
 endef
 
+ifneq ($(LAYOUT),eco)
+
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done $(BUILD)/3_place.png
 
@@ -97,7 +114,9 @@ $(BUILD)/place.done: $(BUILD)/place.sum
 $(BUILD)/3_place.png: $(BUILD)/place.done flow/image.tcl
 	$(call picture,flow/image.tcl,$(BUILD)/image.log)
 
-# Clock tree, routing, finishing and GDS
+endif
+
+# Clock tree, routing, finishing and GDS, and the clock and path reports
 include tools/backend.mk
 
 # Picture of the routed layout
@@ -113,7 +132,7 @@ doc-image: $(BUILD)/final.png
 # Bench
 # ==========================================================================
 
-ifneq ($(wildcard design.json),)
+ifneq ($(wildcard $(DESIGN_JSON)),)
 bench_top       := $(shell tclsh scripts/design.tcl bench.top)
 bench_files     := $(shell tclsh scripts/design.tcl bench.files)
 bench_includes  := $(shell tclsh scripts/design.tcl inc) $(shell tclsh scripts/design.tcl bench.inc)
@@ -122,8 +141,8 @@ bench_period    := $(shell tclsh scripts/design.tcl period)
 endif
 
 $(BUILD)/bench.sum: FORCE
-	@test -f design.json || { echo "bench: design.json is missing"; exit 1; }
-	$(call stamp,$@,$(rtl_files) $(bench_files) design.json tools/flow.mk)
+	@test -f $(DESIGN_JSON) || { echo "bench: $(DESIGN_JSON) is missing"; exit 1; }
+	$(call stamp,$@,$(rtl_files) $(bench_files) $(DESIGN_JSON) tools/flow.mk)
 
 $(BUILD)/bench/bench: $(BUILD)/bench.sum
 	$(call bench_build,$(BUILD)/bench,$(bench_top),$(bench_timescale),$(bench_includes),$(rtl_files) $(bench_files))
@@ -223,7 +242,11 @@ layout-check-routed: $(BUILD)/finish.done
 
 # Power of the sign-off's workload by cell class, and cell area by class of
 # the routed design
+ifeq ($(LAYOUT),eco)
+signoff_out := build/signoff/winterset-eco
+else
 signoff_out := build/signoff/winterset
+endif
 
 power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_out)/report.json
 	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown.txt; status=$$?; cat $(BUILD)/power_breakdown.txt; exit $$status
@@ -272,13 +295,12 @@ clean:
 # of the release 1.1 RTL, model and bench under build/eco/tree, which gets
 # a design.json of its own. A patch that does not apply exactly, with no
 # offset or fuzz, stops make.
-ECO      := build/eco
-ECO_TREE := $(ECO)/tree
+release_rtl   := $(shell DESIGN_JSON=design.json tclsh scripts/design.tcl files)
+release_bench := $(shell DESIGN_JSON=design.json tclsh scripts/design.tcl bench.files)
+eco_patches   := $(sort $(wildcard eco/patches/*.patch))
+eco_sources   := $(release_rtl) $(sort $(wildcard model/*.py)) $(release_bench) design.json
 
-eco_patches := $(sort $(wildcard eco/patches/*.patch))
-eco_sources := $(rtl_files) $(sort $(wildcard model/*.py)) $(bench_files) design.json
-
-.PHONY: eco-tree eco-synth eco-bench
+.PHONY: eco-tree eco eco-edit eco-route
 
 eco-tree: $(ECO_TREE)/design.json
 
@@ -299,19 +321,58 @@ $(ECO_TREE)/design.json: $(ECO)/tree.sum
 	python3 eco/design_json.py design.json $(ECO_TREE) > $@.new
 	mv $@.new $@
 
-# The patched RTL in design.json's order
-eco_rtl_files = $(shell cd $(ECO_TREE) && tclsh $(CURDIR)/scripts/design.tcl files)
+# The ECO from the patched copy to its GDS, with release 1.1 built first
+eco: eco-tree
+	$(MAKE) LAYOUT=eco gds
 
-# Synthesis of the patched RTL, with the release's script and settings
-eco-synth: $(ECO)/synth/synth.v
+ifeq ($(LAYOUT),eco)
 
-$(ECO)/synth.sum: $(ECO_TREE)/design.json FORCE
-	$(call stamp,$@,$(eco_rtl_files) constraints/func.sdc constraints/winterset.sdc tools/synth.tcl)
+# The routed database of release 1.1, which the ECO starts from
+$(RELEASE)/finish.done: FORCE
+	$(MAKE) LAYOUT=release finish
 
-$(ECO)/synth/synth.v: $(ECO)/synth.sum
-	mkdir -p $(ECO)/synth
-	$(call synthesize,$(ECO)/synth,$(eco_rtl_files))
-	@cat $(ECO)/synth/synth_units.txt
+# The patched synthesis (make synth, into build/eco) gives the read-data
+# cones, the held request's and the clear register's, and the netlist that
+# the ECO is proved against.
+eco_cone_registers := 'u_host.u_bus.reg_rdata[[]*' 'u_host.u_bus.cfg_clear$$*' 'u_host.u_core.clear_q$$*'
+
+$(BUILD)/cones.tcl: $(BUILD)/synth.v eco/cones.py
+	python3 eco/cones.py $(BUILD)/synth.v $@.new $(eco_cone_registers)
+	mv $@.new $@
+
+eco-edit: $(BUILD)/edit.done
+eco-route: $(BUILD)/route.done
+finish: $(BUILD)/finish.done
+gds: $(BUILD)/final.gds
+
+$(BUILD)/edit.sum: $(RELEASE)/finish.done $(BUILD)/cones.tcl $(BUILD)/synth.sdc FORCE
+	$(call stamp,$@,$(RELEASE)/finish.done $(BUILD)/cones.tcl eco/edit.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/edit.done: $(BUILD)/edit.sum
+	@echo "layout: eco/edit.tcl"
+	@ECO_START=$(RELEASE)/6_final.odb $(call hooked_layout,eco/edit.tcl,$(BUILD)/edit.log)
+	cp $< $@
+
+$(BUILD)/route.sum: $(BUILD)/edit.done FORCE
+	$(call stamp,$@,$(BUILD)/edit.done eco/route.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/route.done: $(BUILD)/route.sum
+	@echo "layout: eco/route.tcl"
+	@$(call hooked_layout,eco/route.tcl,$(BUILD)/route.log)
+	cp $< $@
+
+$(BUILD)/finish.sum: $(BUILD)/route.done FORCE
+	$(call stamp,$@,$(BUILD)/route.done eco/finish.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/finish.done: $(BUILD)/finish.sum
+	@echo "layout: eco/finish.tcl"
+	@$(call hooked_layout,eco/finish.tcl,$(BUILD)/finish.log)
+	cp $< $@
+
+$(BUILD)/final.gds: $(BUILD)/finish.done flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
+
+endif
 
 # Four-state reset check and scan shift check
 include tools/checks.mk

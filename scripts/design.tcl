@@ -5,8 +5,13 @@
 
 package require json
 
+# DESIGN_JSON names another design file, such as that of a patched copy.
 set key [lindex $argv 0]
-set file [open design.json]
+set path design.json
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne ""} {
+    set path $::env(DESIGN_JSON)
+}
+set file [open $path]
 set design [json::json2dict [read $file]]
 close $file
 

@@ -16,7 +16,7 @@ results = "build/winterset"
 
 # The synthesis of the patched RTL, and the layout of the ECO stage
 [files]
-synth = "$eco/synth/synth.v"
+synth = "$eco/synth.v"
 def   = "$eco/final.def"
 gds   = "$eco/final.gds"
 
