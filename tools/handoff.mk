@@ -25,13 +25,22 @@ handoff_files := \
   $(foreach corner,$(handoff_corners),$(handoff_dir)/winterset_$(corner).lib $(handoff_dir)/winterset_$(corner).spef) \
   $(foreach mode,$(handoff_modes),$(handoff_dir)/winterset_$(mode).sdc)
 
-.PHONY: handoff liberty-check
+.PHONY: handoff views liberty-check
 
 # ==========================================================================
 # Views
 # ==========================================================================
 
-handoff: $(handoff_files) liberty-check
+views: $(handoff_files) liberty-check
+
+# Release 1.2's views are those of the ECO database. make LAYOUT=release
+# views rebuilds release 1.1's.
+ifeq ($(LAYOUT),eco)
+handoff: views
+else
+handoff: eco-tree
+	$(MAKE) LAYOUT=eco views
+endif
 
 $(BUILD)/handoff.sum: $(BUILD)/finish.done $(BUILD)/final.gds FORCE
 	$(call stamp,$@,$(BUILD)/finish.done $(BUILD)/final.gds flow/handoff.tcl $(constraints) $(flow_settings))
