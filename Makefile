@@ -254,7 +254,9 @@ power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_o
 cell-area: $(BUILD)/finish.done
 	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
 
-# What CI runs on every landing
+# What CI runs on every landing: release 1.1's checks and layout, then the
+# ECO configuration's function checks on the patched copy and the ECO stage
+# through fill, with its router markers and slack held to signoff/pending
 ci:
 	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) finish
@@ -262,27 +264,38 @@ ci:
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) equivalence-layout
+	$(MAKE) eco-tree
+	$(eco_signoff_run) -j $(THREADS) --only lock,design,bench
+	$(MAKE) LAYOUT=eco finish
+	python3 scripts/layout_gate.py $(ECO) winterset-eco 7_fill_drc.rpt
 
-# Sign-off from a clean build folder, then the project's own checks. Each
-# check runs whatever the others give, and the target fails at the end if
-# any of them failed.
-project_checks := clock-report timing-paths xcheck scan-check layout-check-routed cell-area power-breakdown equivalence-final handoff
+# Sign-off from a clean build folder: release 1.1 to GDS and its sign-off,
+# the ECO on that database and release 1.2's sign-off, then the project's
+# own checks on the ECO result. Each check runs whatever the others give,
+# and the target fails at the end if any of them failed.
+eco_signoff_run := signoff run signoff/winterset-eco.toml
+project_checks  := clock-report timing-paths xcheck-netlist scan-check layout-check-routed cell-area power-breakdown equivalence-final views
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
 # which writes runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(RELEASE) $(ECO)
 	$(MAKE) gds
 	@failed=""; \
-	$(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for check in $(project_checks); do \
-	  echo "==== $$check"; \
-	  $(MAKE) $$check || failed="$$failed $$check"; \
-	done; \
+	$(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-1.1"; \
+	if $(MAKE) eco-tree && $(MAKE) LAYOUT=eco gds; then \
+	  $(eco_signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-1.2"; \
+	  for check in $(project_checks); do \
+	    echo "==== $$check"; \
+	    $(MAKE) LAYOUT=eco $$check || failed="$$failed $$check"; \
+	  done; \
+	else \
+	  failed="$$failed eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and project checks passed"
+	echo "signoff: both sign-offs and the project checks passed"
 
 clean:
 	rm -rf $(BUILD)

@@ -9,7 +9,10 @@ import re
 import sys
 from pathlib import Path
 
+# Words: build folder, configuration name, fill report in that folder
 build = Path(sys.argv[1] if len(sys.argv) > 1 else "build/winterset")
+name = sys.argv[2] if len(sys.argv) > 2 else "winterset"
+fill_report = sys.argv[3] if len(sys.argv) > 3 else "6_fill_drc.rpt"
 pending = Path("signoff/pending")
 
 # Pending keys
@@ -22,20 +25,20 @@ if pending.exists():
 
 
 def listed(check):
-    return any(key == f"winterset:{check}" or key.startswith(f"winterset:{check}:")
+    return any(key == f"{name}:{check}" or key.startswith(f"{name}:{check}:")
                for key in keys)
 
 
 failures = []
 
 # Router markers of the filled database
-report = build / "6_fill_drc.rpt"
+report = build / fill_report
 if not report.exists():
     sys.exit(f"FAIL  {report} is missing")
 markers = report.read_text().count("violation type:")
 print(f"router markers  {markers}")
 if markers and not listed("routing"):
-    failures.append(f"{markers} router markers, and no pending row winterset:routing")
+    failures.append(f"{markers} router markers, and no pending row {name}:routing")
 
 # Final slack, as the finishing stage reports it after extraction
 log = build / "finish.log"
@@ -51,9 +54,9 @@ for name in ("worst slack max", "tns max", "worst slack min", "tns min"):
 print(f"setup WNS {figures['worst slack max']:.3f} ns  TNS {figures['tns max']:.3f} ns")
 print(f"hold  WNS {figures['worst slack min']:.3f} ns  TNS {figures['tns min']:.3f} ns")
 if figures["worst slack max"] < 0 and not listed("slack"):
-    failures.append("negative setup slack, and no pending row winterset:slack")
+    failures.append(f"negative setup slack, and no pending row {name}:slack")
 if figures["worst slack min"] < 0 and not listed("slack"):
-    failures.append("negative hold slack, and no pending row winterset:slack")
+    failures.append(f"negative hold slack, and no pending row {name}:slack")
 
 for failure in failures:
     print(f"FAIL  {failure}")
