@@ -207,6 +207,18 @@ proc ungated_leaf {net} {
   return 0
 }
 
+# Start cells that are no longer where they were
+proc moved_cells {} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_place $name] && [dict get $::start_place $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 # --------------------------------------------------------------------------
 # Start
 # --------------------------------------------------------------------------
@@ -456,8 +468,10 @@ foreach root $cone_roots {
 }
 puts "eco: $cone_count cone cells for [llength $cone_roots] registers"
 
-# Logic that fed only the old cones is swept, buffers of the flow included
-set removed 0
+# The old cones stay in place, cut off at the registers' D pins, because
+# the frozen placement counts a removed cell as a change. Their cells, the
+# flow's buffers included, are counted as those that now drive nothing.
+set candidates [dict create]
 set front $replaced
 while {[llength $front] > 0} {
   set front [lassign $front name]
@@ -465,50 +479,52 @@ while {[llength $front] > 0} {
   if {$net eq "NULL"} {
     continue
   }
-  if {[llength [net_sinks $net]] > 0 || [llength [$net getBTerms]] > 0} {
-    continue
-  }
   set driver [net_driver $net]
   if {$driver eq ""} {
-    dict unset touched $name
-    odb::dbNet_destroy $net
     continue
   }
   set inst [$driver getInst]
-  if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+  if {[is_register $inst] || [[$inst getMaster] isBlock] || [dict exists $candidates [$inst getName]]} {
     continue
   }
-  set busy 0
+  dict set candidates [$inst getName] $inst
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net &&
-        [llength [net_sinks [$iterm getNet]]] > 0} {
-      set busy 1
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [[$iterm getNet] getName]
     }
   }
-  if {$busy} {
-    continue
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set input [$iterm getNet]
-    if {[$iterm isInputSignal] && $input ne "NULL"} {
-      lappend inputs [$input getName]
-      touch $input
-    }
-  }
-  dict unset touched $name
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr removed
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-  lappend front {*}$inputs
 }
-puts "eco: $removed cells of the old cones removed"
+set dead_cells [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $candidates {
+    if {[dict exists $dead_cells $name]} {
+      continue
+    }
+    set dead 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set dead 0
+      }
+      foreach sink [net_sinks [$iterm getNet]] {
+        if {![dict exists $dead_cells [[$sink getInst] getName]]} {
+          set dead 0
+        }
+      }
+    }
+    if {$dead} {
+      dict set dead_cells $name 1
+      set changed 1
+    }
+  }
+}
+set unloaded [dict size $dead_cells]
+puts "eco: $unloaded cells of the old cones left in place, driving nothing"
+set removed 0
 
 # --------------------------------------------------------------------------
 # Clear gates
@@ -721,7 +737,6 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
-
 dict for {name net} $touched {
   if {[$block findNet $name] eq "NULL"} {
     continue
@@ -762,15 +777,15 @@ foreach net [$block getNets] {
   }
 }
 
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]] && [$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
   }
 }
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -808,6 +823,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_place $name] && [dict get $start_place $name] ne [$inst getLocation]} {
     incr moved
+    if {$moved <= 10} {
+      puts "eco: $name moved from [dict get $start_place $name] to [$inst getLocation]"
+    }
   }
 }
 if {$moved > 0} {

@@ -85,11 +85,28 @@ reason = "snapshot and interrupt bits held by the core until acknowledged; the h
 # The ECO against release 1.1
 # ==========================================================================
 
-# The ECO stage changes the routed database of release 1.1 and keeps its
+# The ECO stage changes the routed database of release 1.1 (read here from
+# its DEF, which the sign-off's own reader takes) and keeps its
 # ports, pins, outline, placement and clock tree. The two new registers
 # hang on existing leaves of their trees, so they are the only new sinks.
 [frozen]
-start  = "$results/6_final.odb"
+start  = "$results/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_host.u_core.clear_q$_DFF_PP0_", "u_host.u_bus.cfg_clear$_DFF_PP0_"]
+except = ["u_host.u_core.clear_q$_DFF_PP0_", "u_host.u_bus.cfg_clear$_DFFE_PP0P_"]
 reason = "the core's clear register and the host's held clear request are the ECO's two new registers, each a new sink on an existing leaf net of its clock tree"
+
+# The ECO's own targets. It adds 748 cells of its own (448 clear gates, 63
+# strobe buffers, 2 registers and 235 cone cells), and repair may add as
+# many again. No start cell moves, and at most the 245 cells of the replaced
+# read-data cones may go.
+[[goal]]
+figure = "cells_added"
+max    = 1496
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 245
