@@ -342,7 +342,7 @@ ifeq ($(LAYOUT),eco)
 
 # The routed database of release 1.1, which the ECO starts from
 $(RELEASE)/finish.done: FORCE
-	$(MAKE) LAYOUT=release finish
+	$(MAKE) LAYOUT=release BUILD=$(RELEASE) finish
 
 # The patched synthesis (make synth, into build/eco) gives the read-data
 # cones, the held request's and the clear register's, and the netlist that
