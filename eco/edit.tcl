@@ -43,6 +43,10 @@ set strobe_fanout  8
 set leaf_fanout    8
 set eco_prefix     eco_
 
+# The new logic is repaired for twice the flow's hold margin, so that the
+# routed ECO keeps release 1.1's hold slack of about 0.05 ns.
+set eco_hold_margin [expr {2 * $hold_margin}]
+
 # Counter registers of the status map, as synthesis names them
 set counter_patterns {
   {u_host.u_core.g_event*.value*$_DFF_PP0_}
@@ -785,7 +789,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
