@@ -130,3 +130,44 @@ A second reading of the plan gave the cases below.
      - A context that closes early has a record with no defined outcome.
      - Fixed. A record is sent only on status 1, and on status 2 or 3 it is freed in order without output.
      - ``noise``
+
+4. Counter clear review (release 1.2)
+=====================================
+
+The counter clear of release 1.2 (interface specification, section 5.4)
+was reviewed as planned, before its specification. Each finding is listed
+below with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - medium
+     - A clear while records are still in the ring and contexts are open counts their later events under the next capture, and a clear that wins over its cycle's event loses that event.
+     - Every counter is loaded with the increment of the clear cycle, and the specification gives the firmware's sequence for the counts of one capture (section 5.4).
+     - BENCH-ECO-1
+   * - ECO-2
+     - medium
+     - A read-modify-write of ``CTRL`` in the busy window reads the request back and asks for a second clear.
+     - ``CTRL.clear`` is write-only and reads 0, and ``CTRL.clear_pending`` shows the held request.
+     - BENCH-ECO-2
+   * - ECO-3
+     - medium
+     - A host reset in the load cycle clears some counter bits and not others, through the strobe's buffer tree.
+     - The core registers the request in one register that only the core reset clears, and every counter follows it one cycle later.
+     - BENCH-ECO-3; clock report of release 1.2, ``core_clk`` insertion 2.939 ns and skew 0.438 ns as in release 1.1
+   * - ECO-4
+     - low
+     - A request written during a core reset is acknowledged at once and was dropped by the plan, while the interface sends the set after the release.
+     - The held request is cleared by the host reset alone and rides on the transfer after the release, several requests merging into one clear.
+     - BENCH-ECO-4
+   * - ECO-5
+     - low
+     - ``ID`` and the ``CTRL`` read-back are folded into the read-data logic, so no cell or net holds them for the edit to find.
+     - The ECO copies the read-data cones from the synthesis of the patched RTL and cuts the old ones off at the registers.
+     - sign-off ``equiv`` and ``rtl`` on ``signoff/winterset-eco.toml`` (run eco-01: 6 of 6 and 7 of 7); ``make LAYOUT=eco equivalence-final``

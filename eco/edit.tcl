@@ -259,6 +259,75 @@ proc chain_before {inst anchor} {
   connect $next SCD $scan_out
 }
 
+# The chains as the flow stitched them, traced from each scan input through
+# Q to SCD, across the buffers and inverter pairs that repair put there
+proc scan_chains {} {
+  set chains {}
+  for {set index 0} {$index < $::scan_chains} {incr index} {
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    set chain {}
+    for {set guard 0} {$guard < 100000} {incr guard} {
+      set next ""
+      set front [list $net]
+      while {[llength $front] > 0 && $next eq ""} {
+        set front [lassign $front item]
+        foreach sink [net_sinks $item] {
+          set inst [$sink getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$sink getMTerm] getName] eq "SCD"} {
+            set next $inst
+            break
+          } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            lappend front [pin_net $inst X]
+          } elseif {[string match sg13g2_inv_* $master]} {
+            lappend front [pin_net $inst Y]
+          }
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend chain $next
+      set net [pin_net $next Q]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# A register of the shortest chains of the new register's clock, nearest to
+# its place, so that the core chains stay within one flip-flop of each other
+proc chain_neighbour {place chains} {
+  set best ""
+  set best_distance 0
+  foreach chain $chains {
+    lappend lengths [llength $chain]
+  }
+  set core_lengths [lrange $lengths 0 [expr {$::scan_core_chains - 1}]]
+  set shortest [tcl::mathfunc::min {*}$core_lengths]
+  set index 0
+  foreach chain $chains {
+    set clock [expr {$index < $::scan_core_chains ? $::scan_core_clock : $::scan_host_clock}]
+    incr index
+    if {$clock ne $::new_clock || ($clock eq $::scan_core_clock && [llength $chain] != $shortest)} {
+      continue
+    }
+    foreach flop $chain {
+      set gap [distance [location $flop] $place]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $flop
+        set best_distance $gap
+        set best_chain [expr {$index - 1}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain of $::new_clock for a new register"
+  }
+  puts "eco: chain $best_chain ([llength [lindex $chains $best_chain]] flip-flops) takes the new register ahead of [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  return $best
+}
+
 proc clock_leaf {place root} {
   set best ""
   set best_distance 0
@@ -301,7 +370,8 @@ proc clock_leaf {place root} {
 # The register is placed among the sinks of the leaf nearest to its target,
 # so that the leaf's wire and load barely change, and joins the chain ahead
 # of one of them.
-proc new_register {name place root peer_name} {
+proc new_register {name place root peer_name chains} {
+  set ::new_clock $root
   set peer [find_inst $peer_name]
   set leaf [clock_leaf $place $root]
   set xs {}
@@ -316,14 +386,7 @@ proc new_register {name place root peer_name} {
   set inst [new_inst $::scan_flop $name $x $y]
   connect $inst CLK $leaf
   connect $inst RESET_B [pin_net $peer RESET_B]
-  set next ""
-  foreach sink [net_sinks $leaf] {
-    if {[is_register [$sink getInst]]} {
-      set next [$sink getInst]
-      break
-    }
-  }
-  chain_before $inst $next
+  chain_before $inst [chain_neighbour [list $x $y] $chains]
   return $inst
 }
 
@@ -394,6 +457,13 @@ foreach counter $counters {
 }
 set counter_middle [list [expr {$sx / [llength $counters]}] [expr {$sy / [llength $counters]}]]
 
+set chains [scan_chains]
+set chain_lengths {}
+foreach chain $chains {
+  lappend chain_lengths [llength $chain]
+}
+puts "eco: scan chains of $chain_lengths flip-flops"
+
 set created 0
 foreach root $cone_roots {
   lassign $root name master d_ref peer
@@ -401,9 +471,9 @@ foreach root $cone_roots {
     continue
   }
   if {$name eq $host_clear} {
-    new_register $name [location [find_inst $host_anchor]] $scan_host_clock $peer
+    new_register $name [location [find_inst $host_anchor]] $scan_host_clock $peer $chains
   } elseif {$name eq $core_clear} {
-    new_register $name $counter_middle $scan_core_clock $peer
+    new_register $name $counter_middle $scan_core_clock $peer $chains
   } else {
     error "eco: the cone file names a register $name that the layout lacks"
   }
