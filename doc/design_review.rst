@@ -150,22 +150,22 @@ below with its fix and the run that covers it.
      - medium
      - A clear while records are still in the ring and contexts are open counts their later events under the next capture, and a clear that wins over its cycle's event loses that event.
      - Every counter is loaded with the increment of the clear cycle, and the specification gives the firmware's sequence for the counts of one capture (section 5.4).
-     - BENCH-ECO-1
+     - ``backpressure``: a clear with records in the ring and contexts open, counter by counter against the model; a clear placed on each side of an event of each counter (exact for ``REC_SENT`` and ``BUBBLES``, swept for the six others, invariants only for ``BYPASS_LlPp``)
    * - ECO-2
      - medium
      - A read-modify-write of ``CTRL`` in the busy window reads the request back and asks for a second clear.
      - ``CTRL.clear`` is write-only and reads 0, and ``CTRL.clear_pending`` shows the held request.
-     - BENCH-ECO-2
+     - ``backpressure``: ``CTRL`` written 0x3, read two host cycles later as 0x5 and written back, one clear; a write to ``LANE_CFG`` while a clear is pending
    * - ECO-3
      - medium
      - A host reset in the load cycle clears some counter bits and not others, through the strobe's buffer tree.
      - The core registers the request in one register that only the core reset clears, and every counter follows it one cycle later.
-     - BENCH-ECO-3; clock report of release 1.2, ``core_clk`` insertion 2.939 ns and skew 0.438 ns as in release 1.1
+     - ``host_reset``: a host reset in each of 18 core cycles of a clear transfer, every counter cleared or none; clock report of release 1.2, ``core_clk`` insertion 2.939 ns and skew 0.438 ns as in release 1.1
    * - ECO-4
      - low
      - A request written during a core reset is acknowledged at once and was dropped by the plan, while the interface sends the set after the release.
      - The held request is cleared by the host reset alone and rides on the transfer after the release, several requests merging into one clear.
-     - BENCH-ECO-4
+     - ``core_reset``: a request with a core reset of 80 ns in each of 16 cycles of its transfer, two requests in one reset, a request with configuration writes during a reset, and one in the first cycle after it
    * - ECO-5
      - low
      - ``ID`` and the ``CTRL`` read-back are folded into the read-data logic, so no cell or net holds them for the edit to find.
