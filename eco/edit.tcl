@@ -211,18 +211,6 @@ proc ungated_leaf {net} {
   return 0
 }
 
-# Start cells that are no longer where they were
-proc moved_cells {} {
-  set moved {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start_place $name] && [dict get $::start_place $name] ne [$inst getLocation]} {
-      lappend moved $name
-    }
-  }
-  return $moved
-}
-
 # --------------------------------------------------------------------------
 # Start
 # --------------------------------------------------------------------------
@@ -483,7 +471,7 @@ if {$created != 2} {
   error "eco: $created new registers, expected 2"
 }
 
-# Old D nets of the replaced cones, for the sweep below
+# Old D nets of the replaced cones, for the count below
 set replaced {}
 foreach root $cone_roots {
   lassign $root name master d_ref peer
@@ -598,7 +586,6 @@ while {$changed} {
 }
 set unloaded [dict size $dead_cells]
 puts "eco: $unloaded cells of the old cones left in place, driving nothing"
-set removed 0
 
 # --------------------------------------------------------------------------
 # Clear gates
@@ -887,7 +874,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair added $repaired cells"
 
-puts "eco: [llength $new_insts] cells added, $removed removed, [dict size $touched] nets to route"
+puts "eco: [llength $new_insts] cells added, none removed, [dict size $touched] nets to route"
 puts "eco: instances [expr {[llength [$block getInsts]]}] against $start_insts at the start, fill removed"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
