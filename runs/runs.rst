@@ -216,3 +216,23 @@ otherwise. Each run has a record in this folder.
      - 0 in all six decks
      -
      - extra-drc-04.rst
+   * - eco-01
+     - 5bf2685
+     - release 1.2 ECO to GDS; sign-off of logic, timing, layout and decks (frozen failed on 245 removed cells)
+     - +0.184
+     - 0
+     - +0.025
+     - 
+     - 0
+     - 245 cells of the old cones removed
+     - eco-01.rst
+   * - eco-02
+     - b22b256
+     - release 1.2 ECO to GDS, whole ECO sign-off (30 passed, record not yet written), project checks
+     - +0.184
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 2,847,889 cells, 60.77% routed; 837 cells added, none moved or removed
+     - eco-02.rst
