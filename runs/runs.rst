@@ -236,3 +236,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,847,889 cells, 60.77% routed; 837 cells added, none moved or removed
      - eco-02.rst
+   * - release-1.2
+     - 0184873
+     - release 1.1 to GDS and its sign-off (SIGNOFF PASS), the ECO, release 1.2's sign-off (SIGNOFF PASS), project checks, hand-off views
+     - +0.184
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 2,847,889 cells, 60.77% routed; 837 cells added, none moved or removed
+     - release-1.2.rst
