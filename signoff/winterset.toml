@@ -42,9 +42,11 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
 # The kit's extra DRC rules are left to a run of their own, since they run
-# on one core each. On the release 1.1 GDS (run extra-drc-04) all six decks
-# ended with 0 errors in 9,149 s, the longest, extra0, in 2 h 12.8 min. The
-# main rules still run, and the sign-off prints this setting on every run.
+# on one core each. In the latest run, on the release 1.2 GDS (run
+# extra-drc-05), all six decks ended with 0 errors in 9,416 s, the longest,
+# extra0, in 2 h 15.4 min; on this configuration's release 1.1 GDS (run
+# extra-drc-04) they ended with 0 errors in 9,149 s. The main rules still
+# run, and the sign-off prints this setting on every run.
 [decks]
 extra_rules = false
 
