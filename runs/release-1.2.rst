@@ -123,6 +123,8 @@ read-data cone.
 =====================
 
 The kit's extra DRC rules were not run on this GDS: they take over two
-hours on one core and must run alone on the machine early in a session.
+hours on one core and must run alone on the machine early in a session. They
+were run on it in the next session (run extra-drc-05): six decks, 0
+errors.
 Power was computed at the typical corner only. The bench's weaknesses and
 the mutant draws are listed in run eco-02, section 6.

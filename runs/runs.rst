@@ -246,3 +246,14 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,847,889 cells, 60.77% routed; 837 cells added, none moved or removed
      - release-1.2.rst
+   * - extra-drc-05
+     - 0184873, on the GDS of release-1.2
+     - the kit's extra DRC rules to the end, alone on the machine; extra0
+       ended in 2 h 15.4 min, the check in 9,416 s
+     -
+     -
+     -
+     -
+     - 0 in all six decks
+     -
+     - extra-drc-05.rst
