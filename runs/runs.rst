@@ -257,3 +257,13 @@ otherwise. Each run has a record in this folder.
      - 0 in all six decks
      -
      - extra-drc-05.rst
+   * - release-1.2b
+     - 3903f90
+     - as release-1.2, again on the commit that gave the sign-off configurations' comment run extra-drc-05's figures; both SIGNOFF PASS, project checks passed
+     - +0.184
+     - 0
+     - +0.052
+     - 
+     - 0
+     - 2,847,889 cells, 60.77% routed; DEF and hand-off views equal to release-1.2's
+     - release-1.2b.rst
