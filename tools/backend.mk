@@ -27,9 +27,6 @@ path_runs := func:fast shift:fast func:slow
 # Stages
 # ==========================================================================
 
-# The ECO's stages replace these with LAYOUT=eco (Makefile).
-ifneq ($(LAYOUT),eco)
-
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
 finish: $(BUILD)/finish.done
@@ -62,8 +59,6 @@ $(BUILD)/finish.done: $(BUILD)/finish.sum
 # The GDS merge runs in KLayout's Python module.
 $(BUILD)/final.gds: $(BUILD)/finish.done flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
-
-endif
 
 # ==========================================================================
 # Clock report

@@ -33,14 +33,7 @@ handoff_files := \
 
 views: $(handoff_files) liberty-check
 
-# Release 1.2's views are those of the ECO database. make LAYOUT=release
-# views rebuilds release 1.1's.
-ifeq ($(LAYOUT),eco)
 handoff: views
-else
-handoff: eco-tree
-	$(MAKE) LAYOUT=eco views
-endif
 
 $(BUILD)/handoff.sum: $(BUILD)/finish.done $(BUILD)/final.gds FORCE
 	$(call stamp,$@,$(BUILD)/finish.done $(BUILD)/final.gds flow/handoff.tcl $(constraints) $(flow_settings))
