@@ -4,21 +4,10 @@
 
 include tools/flow.mk
 
-# Release 1.1 is built in build/winterset. With LAYOUT=eco every target
-# below works on release 1.2, the ECO of that database, in build/eco,
-# with the RTL and bench of the patched copy.
-LAYOUT   ?= release
-RELEASE  := build/winterset
-ECO      := build/eco
-ECO_TREE := $(ECO)/tree
-
-ifeq ($(LAYOUT),eco)
-BUILD       := $(ECO)
-DESIGN_JSON := $(ECO_TREE)/design.json
-else
-BUILD       := $(RELEASE)
+# Every target works in build/winterset. Releases 1.2, 1.1 and 1.0 are
+# rebuilt by make signoff on a checkout of their own commits (README).
+BUILD       := build/winterset
 DESIGN_JSON := design.json
-endif
 export DESIGN_JSON
 
 .PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
@@ -89,8 +78,6 @@ define stages
 done
 endef
 
-ifneq ($(LAYOUT),eco)
-
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done $(BUILD)/3_place.png
 
@@ -113,8 +100,6 @@ $(BUILD)/place.done: $(BUILD)/place.sum
 
 $(BUILD)/3_place.png: $(BUILD)/place.done flow/image.tcl
 	$(call picture,flow/image.tcl,$(BUILD)/image.log)
-
-endif
 
 # Clock tree, routing, finishing and GDS, and the clock and path reports
 include tools/backend.mk
@@ -242,11 +227,7 @@ layout-check-routed: $(BUILD)/finish.done
 
 # Power of the sign-off's workload by cell class, and cell area by class of
 # the routed design
-ifeq ($(LAYOUT),eco)
-signoff_out := build/signoff/winterset-eco
-else
 signoff_out := build/signoff/winterset
-endif
 
 power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_out)/report.json
 	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown.txt; status=$$?; cat $(BUILD)/power_breakdown.txt; exit $$status
@@ -254,9 +235,9 @@ power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_o
 cell-area: $(BUILD)/finish.done
 	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
 
-# What CI runs on every landing: release 1.1's checks and layout, then the
-# ECO configuration's function checks on the patched copy and the ECO stage
-# through fill, with its router markers and slack held to signoff/pending
+# What CI runs on every landing: the function checks, the layout through
+# fill with its router markers and slack held to signoff/pending, the early
+# sign-off, the layout check and the proof of the placed netlist
 ci:
 	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) finish
@@ -264,128 +245,33 @@ ci:
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) equivalence-layout
-	$(MAKE) eco-tree
-	$(eco_signoff_run) -j $(THREADS) --only lock,design,bench
-	$(MAKE) LAYOUT=eco finish
-	python3 scripts/layout_gate.py $(ECO) winterset-eco 7_fill_drc.rpt
 
-# Sign-off from a clean build folder: release 1.1 to GDS and its sign-off,
-# the ECO on that database and release 1.2's sign-off, then the project's
-# own checks on the ECO result. Each check runs whatever the others give,
+# Sign-off from a clean build folder: the layout to GDS and its sign-off,
+# then the project's own checks. Each check runs whatever the others give,
 # and the target fails at the end if any of them failed.
-eco_signoff_run := signoff run signoff/winterset-eco.toml
-project_checks  := clock-report timing-paths xcheck-netlist scan-check layout-check-routed cell-area power-breakdown equivalence-final views
+project_checks := clock-report timing-paths xcheck-netlist scan-check layout-check-routed cell-area power-breakdown equivalence-final views
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
 # which writes runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(RELEASE) $(ECO)
-	$(MAKE) gds
+	rm -rf $(BUILD)
 	@failed=""; \
-	$(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-1.1"; \
-	if $(MAKE) eco-tree && $(MAKE) LAYOUT=eco gds; then \
-	  $(eco_signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-1.2"; \
+	if $(MAKE) gds; then \
+	  $(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	  for check in $(project_checks); do \
 	    echo "==== $$check"; \
-	    $(MAKE) LAYOUT=eco $$check || failed="$$failed $$check"; \
+	    $(MAKE) $$check || failed="$$failed $$check"; \
 	  done; \
 	else \
-	  failed="$$failed eco"; \
+	  failed="$$failed gds"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both sign-offs and the project checks passed"
+	echo "signoff: sign-off and project checks passed"
 
 clean:
 	rm -rf $(BUILD)
-
-# ==========================================================================
-# Release 1.2: the counter clear as a functional ECO
-# ==========================================================================
-
-# The patches of eco/patches apply, in the order of their names, to a copy
-# of the release 1.1 RTL, model and bench under build/eco/tree, which gets
-# a design.json of its own. A patch that does not apply exactly, with no
-# offset or fuzz, stops make.
-release_rtl   := $(shell DESIGN_JSON=design.json tclsh scripts/design.tcl files)
-release_bench := $(shell DESIGN_JSON=design.json tclsh scripts/design.tcl bench.files)
-eco_patches   := $(sort $(wildcard eco/patches/*.patch))
-eco_sources   := $(release_rtl) $(sort $(wildcard model/*.py)) $(release_bench) design.json
-
-.PHONY: eco-tree eco eco-edit eco-route
-
-eco-tree: $(ECO_TREE)/design.json
-
-$(ECO)/tree.sum: FORCE
-	$(call stamp,$@,$(eco_sources) $(eco_patches) eco/design_json.py)
-
-$(ECO_TREE)/design.json: $(ECO)/tree.sum
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl model tb $(ECO_TREE)/
-	@for patch in $(eco_patches); do \
-	  echo "eco-tree: $$patch"; \
-	  if ! patch -d $(ECO_TREE) -p1 -F0 -N --no-backup-if-mismatch -r - -s -i $(CURDIR)/$$patch > $(ECO)/patch.log 2>&1 \
-	     || grep -q -i -e offset -e fuzz -e hunk -e reversed $(ECO)/patch.log; then \
-	    cat $(ECO)/patch.log; echo "eco-tree: $$patch does not apply cleanly"; exit 1; \
-	  fi; \
-	done
-	python3 eco/design_json.py design.json $(ECO_TREE) > $@.new
-	mv $@.new $@
-
-# The ECO from the patched copy to its GDS, with release 1.1 built first
-eco: eco-tree
-	$(MAKE) LAYOUT=eco gds
-
-ifeq ($(LAYOUT),eco)
-
-# The routed database of release 1.1, which the ECO starts from
-$(RELEASE)/finish.done: FORCE
-	$(MAKE) LAYOUT=release BUILD=$(RELEASE) finish
-
-# The patched synthesis (make synth, into build/eco) gives the read-data
-# cones, the held request's and the clear register's, and the netlist that
-# the ECO is proved against.
-eco_cone_registers := 'u_host.u_bus.reg_rdata[[]*' 'u_host.u_bus.cfg_clear$$*' 'u_host.u_core.clear_q$$*'
-
-$(BUILD)/cones.tcl: $(BUILD)/synth.v eco/cones.py
-	python3 eco/cones.py $(BUILD)/synth.v $@.new $(eco_cone_registers)
-	mv $@.new $@
-
-eco-edit: $(BUILD)/edit.done
-eco-route: $(BUILD)/route.done
-finish: $(BUILD)/finish.done
-gds: $(BUILD)/final.gds
-
-$(BUILD)/edit.sum: $(RELEASE)/finish.done $(BUILD)/cones.tcl $(BUILD)/synth.sdc FORCE
-	$(call stamp,$@,$(RELEASE)/finish.done $(BUILD)/cones.tcl eco/edit.tcl tools/layout_hooks.tcl $(flow_settings))
-
-$(BUILD)/edit.done: $(BUILD)/edit.sum
-	@echo "layout: eco/edit.tcl"
-	@ECO_START=$(RELEASE)/6_final.odb $(call hooked_layout,eco/edit.tcl,$(BUILD)/edit.log)
-	cp $< $@
-
-$(BUILD)/route.sum: $(BUILD)/edit.done FORCE
-	$(call stamp,$@,$(BUILD)/edit.done eco/route.tcl tools/layout_hooks.tcl $(flow_settings))
-
-$(BUILD)/route.done: $(BUILD)/route.sum
-	@echo "layout: eco/route.tcl"
-	@$(call hooked_layout,eco/route.tcl,$(BUILD)/route.log)
-	cp $< $@
-
-$(BUILD)/finish.sum: $(BUILD)/route.done FORCE
-	$(call stamp,$@,$(BUILD)/route.done eco/finish.tcl tools/layout_hooks.tcl $(flow_settings))
-
-$(BUILD)/finish.done: $(BUILD)/finish.sum
-	@echo "layout: eco/finish.tcl"
-	@$(call hooked_layout,eco/finish.tcl,$(BUILD)/finish.log)
-	cp $< $@
-
-$(BUILD)/final.gds: $(BUILD)/finish.done flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
-
-endif
 
 # Four-state reset check and scan shift check
 include tools/checks.mk

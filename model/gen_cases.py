@@ -303,6 +303,159 @@ def case_workload(rng, segments=6):
 
 
 # ==========================================================================
+# Counter clear
+# ==========================================================================
+
+
+class FlagBurst(Burst):
+    """A burst whose start flag has two bits inverted."""
+
+    def signal(self, rng, length):
+        flag = list(wm.FLAG_BITS)
+        flag[2] ^= 1
+        flag[5] ^= 1
+        bits = wm.TRAINING_BITS + flag + sg.random_data(rng)
+        levels = wm._levels(bits, wm.LEVEL_BEFORE)
+        return sg.gmsk_burst(levels, self.pos, self.frac, self.freq,
+                             self.phase, length, amplitude=self.amplitude,
+                             envelope=self.envelope)
+
+
+# The clear case runs on the workload's gains with lock loss on, so that
+# the burst cut after 60 symbols is discarded. Its samples are held in the
+# dense second segment, where records wait in the ring and contexts wait
+# for samples. The bench drains CLEAR_DRAINED records before the hold, and
+# keeps CLEAR_KEEP in the ring at the end for its probes of REC_SENT.
+CLEAR_CFG = dict(WORKLOAD_CFG, lock_min=20)
+CLEAR_DRAINED = 4
+CLEAR_KEEP = 12
+CLEAR_HOLD_FIRST = 900
+CLEAR_HOLD_LAST = 1600
+CLEAR_HOLD_STEP = 25
+CLEAR_MARGIN = 12
+
+# The sweep segment is noise under a threshold and flag share of zero, so
+# that nearly every sample window gives a candidate. Its candidates close
+# at issue 0 in the lock group (lock_start 0) and at issue 35 or 36 in the
+# flag group (lock_start 36), and lock_min is above any lock metric.
+SWEEP_CFG = dict(CLEAR_CFG, thresh=0, flag_share=0, lock_min=0x7FF,
+                 lock_start=0)
+SWEEP_FLAG_CFG = dict(SWEEP_CFG, lock_start=36)
+SWEEP_TAG = 0x6A0
+SWEEP_LOCK = 26
+SWEEP_FLAG = 30
+SWEEP_DROP = 14
+SWEEP_SHORT = 24
+
+# Trigger kinds of sweep.hex
+KIND_LOCK = 1
+KIND_FLAG = 2
+KIND_FLAG_LOCK = 3
+KIND_DROP = 4
+KIND_EARLY = 5
+KIND_START = 6
+
+
+def case_clear(rng):
+    """Records in the ring and contexts open at a hold, then a sweep."""
+    cut = [100.0] * 60 + [0.0] * (wm.BURST_SYMBOLS - 60)
+    placed = [Burst(150, hypothesis_freq(rng, 5), 0.3, 1.0),
+              FlagBurst(1100, hypothesis_freq(rng, 22), 0.6, 2.0),
+              Burst(2050, hypothesis_freq(rng, 13), 0.1, 3.0, envelope=cut),
+              Burst(3000, hypothesis_freq(rng, 27), 0.8, 4.0)]
+    first = render(rng, wm.SEGMENT_SAMPLES, placed, 2.0)
+    second, dense = workload_segment(rng)
+    stream = ([(0x601, s) for s in first] + [(0x602, s) for s in second])
+    bursts = ([(0, b.pos) for b in placed] + [(1, b.pos) for b in dense])
+    sweep = [(SWEEP_TAG, s)
+             for s in render(rng, wm.SEGMENT_SAMPLES, [], 12.0)]
+    sweep += [(SWEEP_TAG + 0x10 + k, 0) for k in range(SWEEP_SHORT)]
+    return stream, bursts, CLEAR_CFG, sweep
+
+
+def clear_hold(stream, cfg):
+    """Hold point in the second segment with the widest margin."""
+    best = None
+    for local in range(CLEAR_HOLD_FIRST, CLEAR_HOLD_LAST, CLEAR_HOLD_STEP):
+        held = wm.SEGMENT_SAMPLES + local
+        state = wm.held_block(stream, held, cfg)
+        ring = state["complete"] - CLEAR_DRAINED + state["waiting"]
+        if (state["waiting"] < 3 or state["complete"] < CLEAR_DRAINED + 2 or
+                state["drainable"] < CLEAR_DRAINED or
+                state["waiting"] > wm.CONTEXTS or ring > wm.RING_SLOTS):
+            continue
+        if best is None or state["margin"] > best[1]["margin"]:
+            best = (held, state)
+    if best is None or best[1]["margin"] < CLEAR_MARGIN:
+        sys.exit("clear: no hold point with a margin of %d samples" %
+                 CLEAR_MARGIN)
+    return best
+
+
+def sweep_triggers(sweep):
+    """Samples of the sweep stream that start one event each."""
+    samples = [s for _, s in sweep[:wm.SEGMENT_SAMPLES]]
+    words = wm.segment_words(samples)
+    triggers = []
+    lock = flag = drop = 0
+    for n, word in wm.emissions(samples, SWEEP_CFG):
+        if n is None:
+            continue
+        if word is None:
+            if drop < SWEEP_DROP:
+                triggers.append((n, KIND_DROP))
+                drop += 1
+        elif lock < SWEEP_LOCK:
+            status, _, last = wm.close_issue(word, words, SWEEP_TAG,
+                                             SWEEP_CFG)
+            if status != 3 or last != 0:
+                sys.exit("clear: a lock group candidate closes at issue %d "
+                         "with status %d" % (last, status))
+            triggers.append((n, KIND_LOCK))
+            lock += 1
+        elif flag < SWEEP_FLAG:
+            status, _, _ = wm.close_issue(word, words, SWEEP_TAG,
+                                          SWEEP_FLAG_CFG)
+            triggers.append((n, KIND_FLAG if status == 2 else
+                             KIND_FLAG_LOCK))
+            flag += 1
+    triggers.append((wm.SEGMENT_SAMPLES, KIND_START))
+    for k in range(1, SWEEP_SHORT):
+        triggers.append((wm.SEGMENT_SAMPLES + k, KIND_EARLY))
+    return triggers
+
+
+def write_clear(folder, stream, cfg, results, sweep):
+    held, state = clear_hold(stream, cfg)
+    counts = state["counters"]
+    names = ["SEGMENTS", "EARLY_ENDS", "CAND_QUEUED", "CAND_DROP",
+             "REC_FLAG", "REC_LOCK"]
+    records = sum(len(seg["records"]) for seg in results)
+    write_hex(os.path.join(folder, "hold.hex"),
+              [held, CLEAR_DRAINED, state["waiting"], state["complete"]] +
+              [counts[n] for n in names] + [CLEAR_KEEP], 8)
+
+    triggers = sweep_triggers(sweep)
+    corr, _, lock = wm.encode_cfg(SWEEP_CFG)
+    flag_lock = wm.encode_cfg(SWEEP_FLAG_CFG)[2]
+    write_hex(os.path.join(folder, "sweep.hex"),
+              [len(sweep), len(triggers), corr, lock, flag_lock] +
+              [n << 4 | kind for n, kind in triggers], 8)
+    write_hex(os.path.join(folder, "sweep_stim.hex"),
+              [(t << 16) | s for t, s in sweep], 7)
+    kinds = [kind for _, kind in triggers]
+    print("          hold at sample %d: %d records complete, %d contexts "
+          "waiting, margin %d samples, %d records in all" %
+          (held, state["complete"], state["waiting"], state["margin"],
+           records))
+    print("          sweep: %d lock, %d flag, %d flag then lock, %d drop, "
+          "%d segment triggers" %
+          (kinds.count(KIND_LOCK), kinds.count(KIND_FLAG),
+           kinds.count(KIND_FLAG_LOCK), kinds.count(KIND_DROP),
+           kinds.count(KIND_START) + kinds.count(KIND_EARLY)))
+
+
+# ==========================================================================
 # Output
 # ==========================================================================
 
@@ -314,9 +467,9 @@ def write_hex(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_case(name, stream, bursts, cfg):
+def write_case(name, stream, bursts, cfg, root=ROOT):
     results, counters = wm.model_block(stream, cfg)
-    folder = os.path.join(ROOT, name)
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
     writes = config_writes(cfg)
@@ -358,13 +511,17 @@ def write_case(name, stream, bursts, cfg):
 
 
 def main():
-    names = sys.argv[1:] or ["iso", "sidelobe", "boundary", "early", "noise",
-                             "workload"]
+    args = sys.argv[1:]
+    root = ROOT
+    if args[:1] == ["--root"]:
+        root, args = args[1], args[2:]
+    names = args or ["iso", "sidelobe", "boundary", "early", "noise",
+                     "workload", "clear"]
     for name in names:
         rng = np.random.default_rng(sum(ord(c) for c in name))
         built = globals()["case_" + name](rng)
         stream, bursts, cfg = built[:3]
-        outcome = write_case(name, stream, bursts, cfg)
+        outcome = write_case(name, stream, bursts, cfg, root)
         if name == "sidelobe":
             print("          metric at 16 and 32 samples over the peak: " +
                   " ".join("%.2f" % r for r in built[3]))
@@ -383,6 +540,9 @@ def main():
         if name == "workload":
             print("          records a segment: " +
                   " ".join(str(n) for n in outcome[4]))
+        if name == "clear":
+            write_clear(os.path.join(root, name), stream, cfg, outcome[0],
+                        built[3])
 
 
 if __name__ == "__main__":

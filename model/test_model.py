@@ -129,6 +129,43 @@ def check_lock_loss(rng):
     assert status == 3 and record is None
 
 
+def check_hold(rng):
+    # One burst in a whole segment, with the samples held back at the points
+    # where its candidate is queued and where its last word is written.
+    assert wm.ID_VALUE == 0x57530002
+    levels = sg.burst_levels(sg.random_data(rng))
+    signal = sg.gmsk_burst(levels, POS, 0.3, 600.0, 1.0, LENGTH)
+    samples = sg.quantize(signal) + [0] * (wm.SEGMENT_SAMPLES - LENGTH)
+    stream = [(0x5A5, s) for s in samples]
+    emitted = wm.emissions(samples)
+    queued = [w for _, w in emitted if w is not None]
+    assert queued == wm.corr_segment(samples)[0]
+
+    results, counters = wm.model_block(stream)
+    whole = wm.held_block(stream, len(stream))
+    for name in wm.COUNTER_NAMES:
+        if name != "REC_SENT":
+            assert whole["counters"][name] == counters[name], name
+    assert whole["complete"] == counters["REC_SENT"] == 1
+    assert whole["waiting"] == 0
+
+    n, cand = [(n, w) for n, w in emitted if w is not None and
+               abs(wm.decode_candidate(w)["pos"] - POS) <= 1][0]
+    before = wm.held_block(stream, n)
+    after = wm.held_block(stream, n + 1)
+    assert (after["counters"]["CAND_QUEUED"] ==
+            before["counters"]["CAND_QUEUED"] + 1)
+    assert after["waiting"] >= 1 and before["margin"] == 0
+
+    words = wm.segment_words(samples)
+    status, record, last = wm.close_issue(cand, words, 0x5A5)
+    assert status == 1 and record == results[0]["records"][0] and last == 227
+    need = 4 * (wm.open_context(cand)[1] + last + 3)
+    assert wm.held_block(stream, need - 1)["complete"] == 0
+    assert wm.held_block(stream, need)["complete"] == 1
+    return n, need
+
+
 def main():
     rng = np.random.default_rng(7)
     check_helpers()
@@ -142,6 +179,9 @@ def main():
     check_segments()
     check_false_flag(rng)
     check_lock_loss(rng)
+    queued, closed = check_hold(rng)
+    print("held samples: candidate queued by sample %d, record complete "
+          "with sample %d" % (queued, closed))
     print("model checks passed")
 
 

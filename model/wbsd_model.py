@@ -209,7 +209,7 @@ REG_IRQ_EN = 0x05
 REG_IRQ_STAT = 0x06
 REG_SEGMENTS = 0x08
 
-ID_VALUE = 0x57530001
+ID_VALUE = 0x57530002
 CORR_CFG_RESET = 0x01000C18
 LANE_CFG_RESET = 0x00762483
 LOCK_CFG_RESET = 0x002800A0
@@ -788,3 +788,112 @@ def model_block(stream, cfg=DEFAULT_CFG):
             "records": records,
         })
     return results, counters
+
+
+# ==========================================================================
+# Samples held back and counter clear
+# ==========================================================================
+
+CONTEXTS = 20
+RING_SLOTS = 32
+COUNTER_NAMES = ["SEGMENTS", "EARLY_ENDS", "CAND_QUEUED", "CAND_DROP",
+                 "REC_SENT", "REC_FLAG", "REC_LOCK"]
+
+
+def emissions(samples, cfg=DEFAULT_CFG):
+    """Candidates of one segment with the sample whose step emits them.
+
+    Returns (n, word) in emission order, with word None for a candidate
+    dropped because 64 were queued. n is the index in the segment of the
+    sample whose step emits the peak, or None for the peaks emitted at the
+    segment end. Peaks outside the accepted positions are left out, since
+    they are neither queued nor counted.
+    """
+    state = CorrState(cfg)
+    out = []
+    for n, sample in enumerate(samples):
+        dropped = state.dropped
+        out += [(n, word) for word in corr_step(state, sample)]
+        out += [(n, None)] * (state.dropped - dropped)
+    dropped = state.dropped
+    out += [(None, word) for word in corr_finish(state)]
+    out += [(None, None)] * (state.dropped - dropped)
+    return out
+
+
+def close_issue(cand, words, tag, cfg=DEFAULT_CFG):
+    """Status and record of a candidate, and the issue that sets done."""
+    trace = []
+    status, record, _, _ = run_burst(cand, words, tag, cfg, trace)
+    return status, record, len(trace) - 1
+
+
+def held_block(stream, held, cfg=DEFAULT_CFG):
+    """Counts and open work once the first held samples of a stream are
+    taken and the rest are held back.
+
+    Every context runs as far as the written words allow. Issue i of a
+    context needs word w0 + i + 2, and a word is written with its fourth
+    sample, so a context waits at the first issue whose word is missing.
+    A segment is ended by its 4,096th sample, or by the first sample of
+    the next segment. Records leave in opening order, so a record opened
+    after a waiting context cannot be drained. margin is the number of
+    samples by which held can move either way without changing any count
+    or the set of waiting contexts.
+    """
+    counters = {name: 0 for name in COUNTER_NAMES}
+    complete = 0
+    drainable = 0
+    waiting = 0
+    blocked = False
+    edges = []
+    first = 0
+    for tag, samples, early in split_segments(stream):
+        if first >= held:
+            break
+        taken = min(len(samples), held - first)
+        ended = taken == SEGMENT_SAMPLES or first + taken < held
+        edges.append(first + 1)
+        if len(samples) == SEGMENT_SAMPLES:
+            edges.append(first + SEGMENT_SAMPLES)
+        elif early:
+            edges.append(first + len(samples) + 1)
+        counters["SEGMENTS"] += 1
+        if ended and early:
+            counters["EARLY_ENDS"] += 1
+        words = segment_words(samples)
+        written = len(words) if ended else taken // 4
+        for n, word in emissions(samples, cfg):
+            if n is None:
+                if not ended:
+                    continue
+            else:
+                edges.append(first + n + 1)
+                if n >= taken:
+                    continue
+            if word is None:
+                counters["CAND_DROP"] += 1
+                continue
+            counters["CAND_QUEUED"] += 1
+            status, _, last = close_issue(word, words, tag, cfg)
+            need = open_context(word, cfg)[1] + last + 3
+            if not ended:
+                edges.append(first + 4 * need)
+            if ended or need <= written:
+                if status == 1:
+                    complete += 1
+                    if not blocked:
+                        drainable += 1
+                elif status == 2:
+                    counters["REC_FLAG"] += 1
+                else:
+                    counters["REC_LOCK"] += 1
+            else:
+                waiting += 1
+                blocked = True
+        first += len(samples)
+    below = [held - e for e in edges if e <= held]
+    above = [e - 1 - held for e in edges if e > held]
+    margin = min(below + above) if below + above else held
+    return {"counters": counters, "complete": complete,
+            "drainable": drainable, "waiting": waiting, "margin": margin}

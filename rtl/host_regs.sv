@@ -61,6 +61,7 @@ module host_regs
   logic [REG_DATA_W-1:0] cfg_corr;
   logic [REG_DATA_W-1:0] cfg_lane;
   logic [REG_DATA_W-1:0] cfg_lock;
+  logic                  cfg_clear;
   logic                  snap_req;
   logic [4:0]            snap_index;
   logic                  snap_ack;
@@ -87,6 +88,7 @@ module host_regs
     .cfg_corr    (cfg_corr),
     .cfg_lane    (cfg_lane),
     .cfg_lock    (cfg_lock),
+    .cfg_clear   (cfg_clear),
     .snap_req    (snap_req),
     .snap_index  (snap_index),
     .snap_ack    (snap_ack),
@@ -107,6 +109,7 @@ module host_regs
     .cfg_corr       (cfg_corr),
     .cfg_lane       (cfg_lane),
     .cfg_lock       (cfg_lock),
+    .cfg_clear      (cfg_clear),
     .cfg_ack        (cfg_ack),
     .snap_req       (snap_req),
     .snap_index     (snap_index),

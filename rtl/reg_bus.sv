@@ -25,6 +25,7 @@ module reg_bus
   output logic [REG_DATA_W-1:0] cfg_corr,
   output logic [REG_DATA_W-1:0] cfg_lane,
   output logic [REG_DATA_W-1:0] cfg_lock,
+  output logic                  cfg_clear,
 
   output logic                  snap_req,
   output logic [4:0]            snap_index,
@@ -80,6 +81,7 @@ module reg_bus
   logic core_go;
   logic snap_start;
   logic cfg_write;
+  logic cfg_dirty_q;
 
   assign access  = reg_req & ~reg_ack;
   assign is_cfg  = (reg_addr == ADDR_CTRL) | (reg_addr == ADDR_CORR_CFG) |
@@ -108,6 +110,26 @@ module reg_bus
   logic             irq_seen_q;
 
   assign irq_set = (irq_req_sync != irq_seen_q) ? irq_bits : '0;
+
+  // The held clear request rides on the transfer of the set as one more
+  // held bit. It is set by a write of CTRL with bit 1 set and kept until
+  // the host has seen the acknowledge of a transfer that carried it: then
+  // no transfer runs and none waits. A setting write wins over that end.
+  // The host reset alone clears it; a core reset holds a transfer pending,
+  // so a request rides on the transfer that follows the release.
+  logic cfg_clear_done;
+
+  assign cfg_clear_done = ~cfg_busy & ~cfg_dirty_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_clear <= 1'b0;
+    end else if (cfg_write && reg_addr == ADDR_CTRL && reg_wdata[1]) begin
+      cfg_clear <= 1'b1;
+    end else if (cfg_clear_done) begin
+      cfg_clear <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +169,7 @@ module reg_bus
   always_comb begin
     case (reg_addr)
       ADDR_ID:       host_rdata = BLOCK_ID;
-      ADDR_CTRL:     host_rdata = {31'd0, cfg_enable};
+      ADDR_CTRL:     host_rdata = {29'd0, cfg_clear, 1'b0, cfg_enable};
       ADDR_CORR_CFG: host_rdata = cfg_corr;
       ADDR_LANE_CFG: host_rdata = cfg_lane;
       ADDR_LOCK_CFG: host_rdata = cfg_lock;
@@ -176,8 +198,6 @@ module reg_bus
   // ==========================================================================
   // Handshakes, cleared by either reset
   // ==========================================================================
-
-  logic cfg_dirty_q;
 
   assign cfg_start = cfg_dirty_q & ~cfg_busy & ~cfg_write;
 
@@ -219,6 +239,6 @@ module reg_bus
     reg_ack |=> !reg_ack);
 
   a_cfg_stable : assert property (@(posedge clk) disable iff (!cross_rst_n)
-    cfg_busy |-> $stable({cfg_enable, cfg_corr, cfg_lane, cfg_lock}));
+    cfg_busy |-> $stable({cfg_enable, cfg_clear, cfg_corr, cfg_lane, cfg_lock}));
 
 endmodule

@@ -17,6 +17,7 @@ module reg_core
   input  logic [REG_DATA_W-1:0] cfg_corr,
   input  logic [REG_DATA_W-1:0] cfg_lane,
   input  logic [REG_DATA_W-1:0] cfg_lock,
+  input  logic                  cfg_clear,
   output logic                  cfg_ack,
 
   input  logic                  snap_req,
@@ -89,8 +90,9 @@ module reg_core
   // Configuration copy
   // ==========================================================================
 
-  // The copy is cleared by the core reset only. The host set is stable from
-  // the request toggle until the acknowledge returns.
+  // The copy is cleared by the core reset only. The host set, the clear
+  // request included, is stable from the request toggle until the
+  // acknowledge returns.
   logic cfg_load;
 
   assign cfg_load = cfg_req_sync ^ cfg_ack;
@@ -124,6 +126,24 @@ module reg_core
       flag_max_err <= cfg_lane[27:24];
       lock_min     <= cfg_lock[10:0];
       lock_start   <= cfg_lock[23:16];
+    end
+  end
+
+  // ==========================================================================
+  // Counter clear
+  // ==========================================================================
+
+  // The core registers a clear request in the cycle in which it loads the
+  // set. The register is cleared by the core reset alone, so a host reset
+  // in the load cycle clears every counter or none. In the next cycle
+  // every counter is loaded with that cycle's increment.
+  logic clear_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= cfg_load & cfg_clear;
     end
   end
 
@@ -165,7 +185,7 @@ module reg_core
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= value + COUNTER_W'(count_inc[k]);
+        value <= clear_q ? COUNTER_W'(count_inc[k]) : value + COUNTER_W'(count_inc[k]);
       end
     end
 
@@ -183,7 +203,7 @@ module reg_core
           if (!rst_n) begin
             value <= '0;
           end else begin
-            value <= value + COUNTER_W'(byp_hit[l*P + p]);
+            value <= clear_q ? COUNTER_W'(byp_hit[l*P + p]) : value + COUNTER_W'(byp_hit[l*P + p]);
           end
         end
 

@@ -150,7 +150,7 @@ package wbsd_pkg;
   localparam logic [7:0] ADDR_BYPASS      = 8'h10;
   localparam logic [7:0] ADDR_STATUS      = 8'h16;
 
-  localparam logic [31:0] BLOCK_ID        = 32'h5753_0001;
+  localparam logic [31:0] BLOCK_ID        = 32'h5753_0002;
 
   // Counters: eight event counters, then six bypass counters
   localparam int EVENT_COUNTERS  = 8;
