@@ -10,6 +10,15 @@ BUILD       := build/winterset
 DESIGN_JSON := design.json
 export DESIGN_JSON
 
+# The core period of the layout, for synthesis and every layout stage. The
+# project's checks read the constraints at CORE_PERIOD_NS, the layout's
+# period unless given, so that make timing-paths CORE_PERIOD_NS=8.0 times
+# the same layout at the specification's period. Sign-off sets the period
+# in each configuration's modes.
+LAYOUT_PERIOD_NS := 8.0
+CORE_PERIOD_NS   ?= $(LAYOUT_PERIOD_NS)
+export CORE_PERIOD_NS
+
 .PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
@@ -46,19 +55,27 @@ endef
 
 synth: $(BUILD)/synth.v $(BUILD)/synth.sdc
 
-$(BUILD)/synth.sum: FORCE
-	$(call stamp,$@,$(rtl_files) constraints/func.sdc constraints/winterset.sdc tools/synth.tcl)
+# The layout's period, as a file whose content the stamps below read
+$(BUILD)/period.txt: FORCE
+	@mkdir -p $(BUILD)
+	@echo "$(LAYOUT_PERIOD_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth.sum: $(BUILD)/period.txt FORCE
+	$(call stamp,$@,$(BUILD)/period.txt $(rtl_files) constraints/func.sdc constraints/winterset.sdc tools/synth.tcl)
 
 $(BUILD)/synth.v: $(BUILD)/synth.sum
-	$(call synthesize,$(BUILD),$(rtl_files))
+	CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $(call synthesize,$(BUILD),$(rtl_files))
 	@cat $(BUILD)/synth_units.txt
 
-$(BUILD)/constraints.sum: FORCE
-	$(call stamp,$@,$(constraints))
+$(BUILD)/constraints.sum: $(BUILD)/period.txt FORCE
+	$(call stamp,$@,$(BUILD)/period.txt $(constraints))
 
-# The layout constraints as one file, for the layout stages
+# The layout constraints as one file, for the layout stages, at the
+# layout's period
 $(BUILD)/synth.sdc: $(BUILD)/constraints.sum
-	awk '/^source / && /winterset.sdc/ { while ((getline line < "constraints/winterset.sdc") > 0) print line; next } { print }' constraints/layout.sdc > $@
+	{ echo "set ::env(CORE_PERIOD_NS) $(LAYOUT_PERIOD_NS)"; \
+	  awk '/^source / && /winterset.sdc/ { while ((getline line < "constraints/winterset.sdc") > 0) print line; next } { print }' constraints/layout.sdc; } > $@
 
 # ==========================================================================
 # Layout
@@ -235,11 +252,17 @@ power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_o
 cell-area: $(BUILD)/finish.done
 	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
 
-# What CI runs on every landing: the function checks, the layout through
+# The 133 MHz grade's sign-off, of the same layout, into its own folder
+signoff_run_133 := signoff run signoff/winterset-133.toml --out build/signoff/winterset-133
+
+# What CI runs on every landing: the function checks of both grades (the
+# 133 MHz grade's design file first checked against design.json), the layout through
 # fill with its router markers and slack held to signoff/pending, the early
 # sign-off, the layout check and the proof of the placed netlist
 ci:
+	python3 scripts/design_grade.py --check design.json 7.5 design-133.json
 	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(signoff_run_133) -j $(THREADS) --only lock,design,bench
 	$(MAKE) finish
 	python3 scripts/layout_gate.py $(BUILD)
 	$(MAKE) early

@@ -2,7 +2,15 @@
 # func.sdc  Functional mode constraints
 # ==========================================================================
 
-set core_period 8.0
+# The core period is the configuration's: each sign-off mode sets
+# CORE_PERIOD_NS (signoff/winterset.toml 8.0 ns, signoff/winterset-133.toml
+# 7.5 ns), and make sets it for the flow and the project's checks. Every
+# crossing and asynchronous input is bound by one functional core period.
+if {![info exists ::env(CORE_PERIOD_NS)] || ![string is double -strict $::env(CORE_PERIOD_NS)]} {
+  error "CORE_PERIOD_NS is not set to a period in ns"
+}
+set crossing_bound $::env(CORE_PERIOD_NS)
+set core_period $crossing_bound
 set host_period 20.0
 set test_level  0
 

@@ -94,7 +94,7 @@ set_output_delay {*}$host_outside -min 0.0          [get_ports {scan_out[15]}]
 # the two domains. Their assertion is bounded by one core_clk period, and
 # their release, which the synchronizers retime, has no edge to be timed
 # against.
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports {core_rst_n host_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {core_rst_n host_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
 # ==========================================================================
@@ -105,7 +105,7 @@ set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 # sync_cell. The path into its first stage is bounded by one core_clk
 # period so that the handshake settles in a known time, and hold is not
 # timed between unrelated edges.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
