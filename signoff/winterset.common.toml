@@ -47,8 +47,8 @@ reason = "toggle request and acknowledge of the configuration transfer, the regi
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_host.u_bus.cfg_enable", "u_host.u_bus.cfg_lock", "u_host.u_bus.cfg_corr", "u_host.u_bus.cfg_lane"]
-reason = "configuration held by the host until the transfer is acknowledged; the core loads its copy on the synchronized request toggle"
+from   = ["u_host.u_bus.cfg_enable", "u_host.u_bus.cfg_lock", "u_host.u_bus.cfg_corr", "u_host.u_bus.cfg_lane", "u_host.u_bus.cfg_clear"]
+reason = "configuration and the held clear request, held by the host until the transfer is acknowledged; the core loads its copy and registers the request on the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
