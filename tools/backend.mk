@@ -21,7 +21,7 @@ paths_run = TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_REPORT=$(3) laypnr -exit 
 # Hold at the fast corner in both modes, the loop's setup at the slow one
 path_runs := func:fast shift:fast func:slow
 
-.PHONY: cts route finish gds clock-report timing-paths
+.PHONY: cts route eco finish gds clock-report timing-paths
 
 # ==========================================================================
 # Stages
@@ -29,6 +29,7 @@ path_runs := func:fast shift:fast func:slow
 
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
+eco: $(BUILD)/eco.done
 finish: $(BUILD)/finish.done
 gds: $(BUILD)/final.gds
 
@@ -48,8 +49,16 @@ $(BUILD)/route.done: $(BUILD)/route.sum
 	@$(call hooked_layout,flow/route.tcl,$(BUILD)/route.log)
 	cp $< $@
 
-$(BUILD)/finish.sum: $(BUILD)/route.done FORCE
-	$(call stamp,$@,$(BUILD)/route.done flow/finish.tcl tools/layout_hooks.tcl $(flow_settings))
+$(BUILD)/eco.sum: $(BUILD)/route.done FORCE
+	$(call stamp,$@,$(BUILD)/route.done flow/eco.tcl tools/layout_hooks.tcl $(flow_settings))
+
+$(BUILD)/eco.done: $(BUILD)/eco.sum
+	@echo "layout: flow/eco.tcl"
+	@$(call hooked_layout,flow/eco.tcl,$(BUILD)/eco.log)
+	cp $< $@
+
+$(BUILD)/finish.sum: $(BUILD)/eco.done FORCE
+	$(call stamp,$@,$(BUILD)/eco.done flow/finish.tcl tools/layout_hooks.tcl $(flow_settings))
 
 $(BUILD)/finish.done: $(BUILD)/finish.sum
 	@echo "layout: flow/finish.tcl"
@@ -80,19 +89,20 @@ clock-report: $(BUILD)/finish.done
 # Timing paths
 # ==========================================================================
 
-# Each corner's report joins its modes in the order of path_runs. Every run
-# goes ahead after a failed one, and the target then fails.
+# Each corner's report joins its modes in the order of path_runs, in files
+# named after the core period (CORE_PERIOD_NS). Every run goes ahead after
+# a failed one, and the target then fails.
 timing-paths: $(BUILD)/finish.done
 	@failed=0; \
-	for run in $(path_runs); do rm -f $(BUILD)/timing_paths_$${run#*:}.txt; done; \
+	for run in $(path_runs); do rm -f $(BUILD)/timing_paths_$${run#*:}_$(CORE_PERIOD_NS).txt; done; \
 	for run in $(path_runs); do \
 	  mode=$${run%:*}; \
 	  corner=$${run#*:}; \
-	  part=$(BUILD)/timing_paths_$${mode}_$${corner}.txt; \
-	  log=$(BUILD)/timing_paths_$${mode}_$${corner}.log; \
+	  part=$(BUILD)/timing_paths_$${mode}_$${corner}_$(CORE_PERIOD_NS).txt; \
+	  log=$(BUILD)/timing_paths_$${mode}_$${corner}_$(CORE_PERIOD_NS).log; \
 	  rm -f $$part; \
 	  if $(call paths_run,$$mode,$$corner,$$part,$$log); then :; else failed=$$((failed + 1)); fi; \
-	  if [ -f $$part ]; then cat $$part >> $(BUILD)/timing_paths_$$corner.txt; else echo "timing-paths: no report from $$mode $$corner, see $$log"; fi; \
+	  if [ -f $$part ]; then cat $$part >> $(BUILD)/timing_paths_$${corner}_$(CORE_PERIOD_NS).txt; else echo "timing-paths: no report from $$mode $$corner, see $$log"; fi; \
 	  grep -h -e '^FAULT' -e '^TIMING PATHS' $$log; \
 	done; \
 	test $$failed -eq 0

@@ -13,17 +13,24 @@ handoff_dir := $(BUILD)/handoff
 handoff_view = HANDOFF_VIEW=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) $(call layout,flow/handoff.tcl,$(4))
 
 # $(call port_timing,CORNER,LOG): the block's own timing of the sample ports
-port_timing = PORT_CORNER=$(1) $(call layout,scripts/port_timing.tcl,$(2))
+port_timing = PORT_CORNER=$(1) PORT_SDC=$(handoff_model) $(call layout,scripts/port_timing.tcl,$(2))
 
 handoff_corners := slow fast
 handoff_modes   := func shift
+
+# Constraints of both speed grades, each at its core period, named after
+# its configuration. The Liberty model and its check take the 133 MHz
+# grade's.
+handoff_grades := winterset winterset-133
+grade_period    = $(if $(filter winterset-133,$(1)),7.5,8.0)
+handoff_model  := $(BUILD)/handoff_model_winterset-133_func.sdc
 
 handoff_files := \
   $(handoff_dir)/winterset.gds \
   $(handoff_dir)/winterset.lef \
   $(handoff_dir)/winterset.v \
   $(foreach corner,$(handoff_corners),$(handoff_dir)/winterset_$(corner).lib $(handoff_dir)/winterset_$(corner).spef) \
-  $(foreach mode,$(handoff_modes),$(handoff_dir)/winterset_$(mode).sdc)
+  $(foreach grade,$(handoff_grades),$(foreach mode,$(handoff_modes),$(handoff_dir)/$(grade)_$(mode).sdc))
 
 .PHONY: handoff views liberty-check
 
@@ -59,14 +66,17 @@ $(handoff_dir)/winterset_%.spef: $(BUILD)/handoff.sum
 # arrival at both corners, so they wait for both SPEF files. Each run also
 # writes the constraints of a Liberty model of its mode, and the models are
 # written from those of func.
-$(handoff_dir)/winterset_%.sdc $(BUILD)/handoff_model_%.sdc: $(foreach corner,$(handoff_corners),$(handoff_dir)/winterset_$(corner).spef)
-	@echo "hand-off: constraints of $*"
-	@$(call handoff_view,constraints,,$*,$(BUILD)/handoff_sdc_$*.log)
-	@grep -h -e '^mean arrival' -e '^constraints:' $(BUILD)/handoff_sdc_$*.log
+define grade_constraints
+$(handoff_dir)/$(1)_%.sdc $(BUILD)/handoff_model_$(1)_%.sdc: $(foreach corner,$(handoff_corners),$(handoff_dir)/winterset_$(corner).spef)
+	@echo "hand-off: constraints of $$* at $(call grade_period,$(1)) ns"
+	@CORE_PERIOD_NS=$(call grade_period,$(1)) HANDOFF_NAME=$(1) $$(call handoff_view,constraints,,$$*,$(BUILD)/handoff_sdc_$(1)_$$*.log)
+	@grep -h -e '^mean arrival' -e '^constraints:' $(BUILD)/handoff_sdc_$(1)_$$*.log
+endef
+$(foreach grade,$(handoff_grades),$(eval $(call grade_constraints,$(grade))))
 
-$(handoff_dir)/winterset_%.lib: $(handoff_dir)/winterset_%.spef $(BUILD)/handoff_model_func.sdc
+$(handoff_dir)/winterset_%.lib: $(handoff_dir)/winterset_%.spef $(handoff_model)
 	@echo "hand-off: Liberty at $*"
-	@$(call handoff_view,liberty,$*,,$(BUILD)/handoff_lib_$*.log)
+	@HANDOFF_MODEL_SDC=$(handoff_model) $(call handoff_view,liberty,$*,,$(BUILD)/handoff_lib_$*.log)
 
 # ==========================================================================
 # Liberty check
