@@ -46,11 +46,11 @@ if not log.exists():
     sys.exit(f"FAIL  {log} is missing")
 text = log.read_text()
 figures = {}
-for name in ("worst slack max", "tns max", "worst slack min", "tns min"):
-    found = re.findall(rf"^{name} (-?[0-9.]+)$", text, re.M)
+for figure in ("worst slack max", "tns max", "worst slack min", "tns min"):
+    found = re.findall(rf"^{figure} (-?[0-9.]+)$", text, re.M)
     if not found:
-        sys.exit(f"FAIL  '{name}' is not in {log}")
-    figures[name] = float(found[-1])
+        sys.exit(f"FAIL  '{figure}' is not in {log}")
+    figures[figure] = float(found[-1])
 print(f"setup WNS {figures['worst slack max']:.3f} ns  TNS {figures['tns max']:.3f} ns")
 print(f"hold  WNS {figures['worst slack min']:.3f} ns  TNS {figures['tns min']:.3f} ns")
 if figures["worst slack max"] < 0 and not listed("slack"):
