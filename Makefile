@@ -15,7 +15,7 @@ export DESIGN_JSON
 # period unless given, so that make timing-paths CORE_PERIOD_NS=8.0 times
 # the same layout at the specification's period. Sign-off sets the period
 # in each configuration's modes.
-LAYOUT_PERIOD_NS := 8.0
+LAYOUT_PERIOD_NS := 7.5
 CORE_PERIOD_NS   ?= $(LAYOUT_PERIOD_NS)
 export CORE_PERIOD_NS
 
@@ -244,10 +244,12 @@ layout-check-routed: $(BUILD)/finish.done
 
 # Power of the sign-off's workload by cell class, and cell area by class of
 # the routed design
-signoff_out := build/signoff/winterset
+# POWER_CONFIG names the sign-off run whose workload power is broken down.
+POWER_CONFIG ?= winterset
+signoff_out  := build/signoff/$(POWER_CONFIG)
 
 power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_out)/report.json
-	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown.txt; status=$$?; cat $(BUILD)/power_breakdown.txt; exit $$status
+	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown_$(POWER_CONFIG).txt; status=$$?; cat $(BUILD)/power_breakdown_$(POWER_CONFIG).txt; exit $$status
 
 cell-area: $(BUILD)/finish.done
 	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
@@ -264,15 +266,17 @@ ci:
 	$(signoff_run) -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(signoff_run_133) -j $(THREADS) --only lock,design,bench
 	$(MAKE) finish
-	python3 scripts/layout_gate.py $(BUILD)
+	python3 scripts/layout_gate.py $(BUILD) winterset-133 6_fill_drc.rpt
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) equivalence-layout
 
-# Sign-off from a clean build folder: the layout to GDS and its sign-off,
-# then the project's own checks. Each check runs whatever the others give,
-# and the target fails at the end if any of them failed.
-project_checks := clock-report timing-paths xcheck-netlist scan-check layout-check-routed cell-area power-breakdown equivalence-final views
+# Sign-off from a clean build folder: the layout to GDS, its sign-off at
+# 8.0 ns and at 7.5 ns, then the project's own checks, those that depend on
+# the period at both. Each check runs whatever the others give, and the
+# target fails at the end if any of them failed.
+project_checks := clock-report xcheck-netlist scan-check layout-check-routed cell-area equivalence-final views
+grade_checks   := 8.0:winterset 7.5:winterset-133
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
 # which writes runs/signoff.csv for the record check.
@@ -283,15 +287,22 @@ signoff:
 	@failed=""; \
 	if $(MAKE) gds; then \
 	  $(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	  $(signoff_run_133) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-133"; \
 	  for check in $(project_checks); do \
 	    echo "==== $$check"; \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
+	  done; \
+	  for grade in $(grade_checks); do \
+	    for check in timing-paths power-breakdown; do \
+	      echo "==== $$check at $${grade%:*} ns"; \
+	      $(MAKE) CORE_PERIOD_NS=$${grade%:*} POWER_CONFIG=$${grade#*:} $$check || failed="$$failed $$check-$${grade%:*}"; \
+	    done; \
 	  done; \
 	else \
 	  failed="$$failed gds"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and project checks passed"
+	echo "signoff: both sign-offs and the project checks passed"
 
 clean:
 	rm -rf $(BUILD)

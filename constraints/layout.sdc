@@ -26,3 +26,9 @@ source [file join [file dirname [info script]] winterset.sdc]
 # mode holds off by case analysis, get their buffer tree and hold repair.
 # Sign-off times them in the shift mode.
 unset_case_analysis [get_ports scan_en]
+
+# scan_en switches only in shift mode, where both clocks run at 40 ns, so
+# its paths into the host domain are bounded by the shift period here
+# rather than by the functional crossing bound, which sign-off does not
+# apply to them either (func holds scan_en at 0).
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports scan_en] -to [get_clocks host_clk]

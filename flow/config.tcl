@@ -206,6 +206,12 @@ set typ_lib_files [list \
 # Clock tree
 # --------------------------------------------------------------------------
 
+# Clock wire estimate per um (ohm and pF, as the platform's RC script), from
+# the routed clock nets of the 8.0 ns layout of run merge-01 by
+# scripts/clock_wire_rc.py: 15% Metal2, 38% Metal3, 38% Metal4 and 9%
+# Metal5 give half the platform's resistance and 1.14 times its capacitance
+set clock_wire_rc    {1.27252E-03 1.65695E-04}
+
 # Trunk from the core_clk pin east under the sample column, then north to
 # the tap at the centroid of the lanes and the register file
 set trunk_buffer     sg13g2_buf_16
@@ -219,6 +225,8 @@ set tap_units        {u_lane* u_ctx*}
 # banks with their channels, and all other sinks west of the column
 set branch_buffer    sg13g2_buf_16
 set branch_pad_tolerance 0.04
+# The column's spine runs this far east of the column
+set spine_aside          15.0
 
 # Pad cells with their delay at the slow corner in ns, longest first
 set branch_pad_cells {
@@ -227,11 +235,29 @@ set branch_pad_cells {
   sg13g2_buf_2         0.08
 }
 
+# Early clocks of the 512-word SRAMs: each macro's clock pin is driven from
+# the latest point of its capture registers' tree that arrives this much
+# earlier than their mean, through delay cells where needed and a buffer at
+# the macro (doc/clocking.rst, section 6)
+set sram_offset_masters   [list $sram_512x64 $sram_512x32]
+set sram_clock_offset     0.45
+set sram_offset_tolerance 0.04
+set sram_clock_buffer     sg13g2_buf_4
+set sram_branch_head      sg13g2_buf_16
+set sram_branch_step      400.0
+set sram_branch_aside     15.0
+set tree_max_fanout       8
+
+# Farthest a capture register may stand from its SRAM data pin, in um: the
+# halo and a few rows
+set capture_reach         60.0
+set capture_rows          6
+
 # Clock gates, copied only where their registers spread wider than the span
 # (doc/clocking.rst), each with a tree of its own
 set clock_gate_cell  sg13g2_slgcp_1
 set gate_span        1500.0
-set gated_buffers    {sg13g2_buf_4}
+set gated_buffers    {sg13g2_buf_4 sg13g2_buf_8}
 set gated_root_cell  sg13g2_buf_8
 set gated_leaf_cells {sg13g2_buf_4}
 set gated_max_slew   0.15
@@ -266,6 +292,9 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode    sg13g2_antennanp
 set antenna_margin   10
 set route_rounds     64
+
+# Violating endpoints that the routed ECO reads, at most
+set eco_path_limit   10000
 
 # --------------------------------------------------------------------------
 # Finishing

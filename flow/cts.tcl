@@ -131,6 +131,18 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
+# Latest late arrival of the pins at the slow corner
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach name $pins {
+    set time [get_property [get_pins $name] arrival_max_rise]
+    if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return $latest
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -272,6 +284,7 @@ puts [format "trunk: %d buffers over %.0f um, tap at %.1f %.1f" \
 # trunk net.
 set tree_nets {}
 set branch_roots [dict create]
+set spine_cells {}
 foreach branch {west column} {
   set sinks [dict get $branch_sinks $branch]
   if {[llength $sinks] == 0} {
@@ -292,10 +305,50 @@ foreach branch {west column} {
   set net [odb::dbNet_create $block clk_$branch]
   set root [add_cell $branch_buffer clk_${branch}_root [lindex $trunk_nets [expr {$nearest + 1}]] $net \
     [expr {$cell_x + [dbu 10.0]}] $cell_y]
-  move_loads $sinks $net
-  dict set branch_roots $branch $root
-  lappend tree_nets $net
   puts "branch $branch: root beside trunk buffer $nearest"
+  if {$branch ne "column"} {
+    move_loads $sinks $net
+    dict set branch_roots $branch $root
+    lappend tree_nets $net
+    continue
+  }
+
+  # The column's root feeds a spine up the column's east side, with a root
+  # of its own at the mouth of each pin channel for the channel's banks.
+  # A tree over the whole column ran its nets across the SRAMs, which the
+  # router took round the long way, and its registers arrived 0.45 ns
+  # later than the tree stage had them (run speed-01).
+  set column_x2 0
+  set channel_y [dict create]
+  foreach inst [insts_of_master $sram_512x64] {
+    set index [bank_index [$inst getName]]
+    set box [$inst getBBox]
+    set column_x2 [expr {max($column_x2, [$box xMax])}]
+    set edge [expr {$index % 2 ? [$box yMin] : [$box yMax]}]
+    dict lappend channel_y [expr {$index / 2}] $edge
+  }
+  set spine_x [expr {$column_x2 + [dbu $spine_aside]}]
+  set channel_sinks [dict create]
+  foreach iterm $sinks {
+    dict lappend channel_sinks [expr {[bank_index [[$iterm getInst] getName]] / 2}] $iterm
+  }
+  set feed $net
+  foreach channel [lsort -integer [dict keys $channel_sinks]] {
+    set y [expr {([tcl::mathfunc::min {*}[dict get $channel_y $channel]] + [tcl::mathfunc::max {*}[dict get $channel_y $channel]]) / 2}]
+    set spine_net [odb::dbNet_create $block clk_spine_$channel]
+    lappend spine_cells [add_cell $branch_buffer clk_spine_$channel $feed $spine_net $spine_x $y]
+    set channel_net [odb::dbNet_create $block clk_channel_$channel]
+    set channel_root [add_cell $branch_buffer clk_channel_${channel}_root $spine_net $channel_net \
+      [expr {$spine_x - [dbu $spine_aside]}] $y]
+    move_loads [dict get $channel_sinks $channel] $channel_net
+    dict set branch_roots channel_$channel $channel_root
+    dict set branch_sinks channel_$channel [dict get $channel_sinks $channel]
+    lappend tree_nets $channel_net
+    set feed $spine_net
+    puts [format "branch column: channel %d root at %.1f %.1f um, %d sinks" $channel \
+      [microns [expr {$spine_x - [dbu $spine_aside]}]] [microns $y] [llength [dict get $channel_sinks $channel]]]
+  }
+  lappend spine_cells $root
 }
 move_loads [dict get $branch_sinks tap] [lindex $trunk_nets end]
 lappend tree_nets [lindex $trunk_nets end]
@@ -392,6 +445,7 @@ foreach iterm [dict get $branch_sinks tap] {
   lappend tap_pins [pin_name $iterm]
 }
 set tap_mean [mean_arrival $tap_pins]
+set tap_latest [latest_arrival $tap_pins]
 dict for {branch root} $branch_roots {
   set pins {}
   foreach iterm [dict get $branch_sinks $branch] {
@@ -420,15 +474,287 @@ dict for {branch root} $branch_roots {
     estimate_parasitics -placement
     incr pads
   }
-  puts [format "branch %-6s %2d pad cells, mean %.3f ns against %.3f at the tap" \
-    $branch $pads [mean_arrival $pins] $tap_mean]
+  puts [format "branch %-6s %2d pad cells, mean %.3f ns against %.3f at the tap, latest %.3f against %.3f" \
+    $branch $pads [mean_arrival $pins] $tap_mean [latest_arrival $pins] $tap_latest]
+}
+detailed_placement
+global_connect
+
+# --------------------------------------------------------------------------
+# Early clocks of the 512-word SRAMs
+# --------------------------------------------------------------------------
+
+# A 512-word SRAM reads in 6.4 ns to 6.6 ns at the slow corner, which leaves
+# too little of the 7.5 ns period for its capture registers. Each such
+# macro's clock pin is therefore moved from its leaf to the latest net of
+# its capture registers' common clock path that arrives at least
+# sram_clock_offset before their mean, so that little of the two paths lies
+# outside their common part. A buffer drives the pin, and delay cells in
+# front of it take up the rest of the offset (doc/clocking.rst, section 6).
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The nets from a clock pin up to the port, the pin's own net first
+proc clock_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lappend chain $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Late arrival at the slow corner of the net's driver output, 0 at the port
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  set time [get_property [get_pins [pin_name $driver]] arrival_max_rise]
+  if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+    error "cts.tcl: no arrival at [pin_name $driver]"
+  }
+  return $time
+}
+
+# A place just outside the halo at a macro pin
+proc outside_pin {macro iterm} {
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "cts.tcl: no place for [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+  set gap [dbu [expr {$::sram_halo + 1.0}]]
+  if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+    return [list $x [expr {[$box yMin] - $gap - [dbu $::row_height]}]]
+  }
+  return [list $x [expr {[$box yMax] + $gap}]]
+}
+
+# The way from a point to a pin as corners: for a bank of the column it
+# runs up the nearer side of the column and in along the bank's channel,
+# since the estimate, like the router, takes a wire over a macro the long
+# way round; otherwise it turns once.
+proc branch_way {x y pin_x pin_y bank} {
+  if {!$bank} {
+    return [list $x $y $x $pin_y $pin_x $pin_y]
+  }
+  lassign $::column_box x1 y1 x2 y2
+  set side [expr {abs($x - $x1) < abs($x - $x2) ? $x1 - [dbu $::sram_branch_aside] : $x2 + [dbu $::sram_branch_aside]}]
+  return [list $x $y $side $y $side $pin_y $pin_x $pin_y]
+}
+
+# Points every step along a way of corners
+proc way_points {corners step} {
+  set points {}
+  set length 0.0
+  set legs {}
+  for {set index 0} {$index + 3 < [llength $corners]} {incr index 2} {
+    lassign [lrange $corners $index [expr {$index + 3}]] x1 y1 x2 y2
+    set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend legs [list $x1 $y1 $x2 $y2 $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {int(ceil($length / $step))}]
+  for {set stage 1} {$stage < $count} {incr stage} {
+    set at [expr {$length * $stage / $count}]
+    foreach leg $legs {
+      lassign $leg x1 y1 x2 y2 size
+      if {$at <= $size || $leg eq [lindex $legs end]} {
+        set share [expr {$size > 0 ? min(1.0, $at / $size) : 0.0}]
+        lappend points [list [expr {int($x1 + ($x2 - $x1) * $share)}] [expr {int($y1 + ($y2 - $y1) * $share)}]]
+        break
+      }
+      set at [expr {$at - $size}]
+    }
+  }
+  return $points
+}
+
+# A head buffer beside the split's driver, repeaters every
+# sram_branch_step along the way, and the buffer at the macro pin; returns
+# the cells
+proc sram_branch {split macro_net pin_place name bank} {
+  set block [ord::get_db_block]
+  lassign $pin_place pin_x pin_y
+  set driver [net_driver $split]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign $pin_place x y
+  }
+  set feed [odb::dbNet_create $block ${name}_feed]
+  set cells [list [add_cell $::sram_branch_head ${name}_head $split $feed $x $y]]
+  set stage 0
+  foreach point [way_points [branch_way $x $y $pin_x $pin_y $bank] [dbu $::sram_branch_step]] {
+    incr stage
+    set next [odb::dbNet_create $block ${name}_stage$stage]
+    lappend cells [add_cell $::sram_branch_head ${name}_repeater$stage $feed $next {*}$point]
+    set feed $next
+  }
+  lappend cells [add_cell $::sram_clock_buffer ${name}_buf $feed $macro_net $pin_x $pin_y]
+  return $cells
+}
+
+proc remove_branch {cells macro_net} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $macro_net} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach inst $cells {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The column of sample banks, which branches go round
+set column_box {}
+foreach inst [insts_of_master $sram_512x64] {
+  set box [$inst getBBox]
+  if {$column_box eq ""} {
+    set column_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $column_box x1 y1 x2 y2
+  set column_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+    [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+
+set sram_offsets {}
+foreach master $sram_offset_masters {
+  foreach macro [insts_of_master $master] {
+    set macro_name [$macro getName]
+    set clock_pin [$macro findITerm A_CLK]
+    set captures [lmap name [dict get [capture_cone $macro] registers] {[$block findInst $name] findITerm CLK}]
+    if {[llength $captures] == 0} {
+      error "cts.tcl: no capture register found for $macro_name"
+    }
+    set capture_mean [mean_arrival [lmap iterm $captures {pin_name $iterm}]]
+    set target [expr {$capture_mean - $sram_clock_offset}]
+
+    # Nets common to every capture register's clock path, latest first
+    set chains [lmap iterm $captures {clock_chain $iterm}]
+    set common {}
+    foreach net [lindex $chains 0] {
+      set shared 1
+      foreach chain [lrange $chains 1 end] {
+        if {[lsearch -exact $chain $net] < 0} {
+          set shared 0
+          break
+        }
+      }
+      if {$shared} {
+        lappend common $net
+      }
+    }
+
+    # The latest of them, short of the trunk and with a free load, from
+    # which the branch reaches the pin by the target
+    set safe [string map {[ _ ] _ . _ \\ {}} $macro_name]
+    set macro_net [odb::dbNet_create $block clk_sram_${safe}]
+    $clock_pin disconnect
+    $clock_pin connect $macro_net
+    set pin_place [outside_pin $macro $clock_pin]
+    set bank [expr {$master eq $sram_512x64}]
+    set split ""
+    set best ""
+    foreach net $common {
+      if {[$net getName] in $trunk_names} {
+        break
+      }
+      set loads [llength [net_loads $net]]
+      set start [net_arrival $net]
+      if {$loads >= $tree_max_fanout || $start > $target} {
+        puts [format "sram clock %-36s %-26s %d loads, %.3f ns, passed over" $macro_name [$net getName] $loads $start]
+        continue
+      }
+      set cells [sram_branch $net $macro_net $pin_place clk_sram_${safe} $bank]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]
+      puts [format "sram clock %-36s %-26s %d loads, %.3f ns, pin %.3f ns against %.3f" \
+        $macro_name [$net getName] $loads $start $arrival $target]
+      if {$arrival <= $target + $sram_offset_tolerance} {
+        set split $net
+        break
+      }
+      remove_branch $cells $macro_net
+      if {$best eq "" || $arrival < [lindex $best 1]} {
+        set best [list $net $arrival]
+      }
+    }
+
+    # Short of the target from every point, the earliest branch stands and
+    # the sign-off's slack on the macro's reads tells the rest.
+    if {$split eq ""} {
+      if {$best eq ""} {
+        error "cts.tcl: no branch point for $macro_name"
+      }
+      set split [lindex $best 0]
+      set cells [sram_branch $split $macro_net $pin_place clk_sram_${safe} $bank]
+      estimate_parasitics -placement
+      puts [format "sram clock %-36s short of its target by %.3f ns" $macro_name \
+        [expr {[get_property [get_pins [pin_name $clock_pin]] arrival_max_rise] - $target}]]
+    }
+    set levels [lsearch -exact [lindex $chains 0] $split]
+
+    # Delay cells in front of the head take up the rest of the offset
+    set head [lindex $cells 0]
+    lassign [$head getLocation] split_x split_y
+    set pads 0
+    for {set round 0} {$round < 16} {incr round} {
+      set arrival [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]
+      set gap [expr {$target - $arrival}]
+      if {$gap < $sram_offset_tolerance} {
+        break
+      }
+      set cell [lindex $branch_pad_cells end-1]
+      foreach {candidate delay} $branch_pad_cells {
+        if {$gap >= $delay} {
+          set cell $candidate
+          break
+        }
+      }
+      set head_input [$head findITerm A]
+      set pad_net [odb::dbNet_create $block clk_sram_${safe}_pad${pads}_net]
+      add_cell $cell clk_sram_${safe}_pad$pads [$head_input getNet] $pad_net $split_x $split_y
+      $head_input disconnect
+      $head_input connect $pad_net
+      estimate_parasitics -placement
+      incr pads
+    }
+    set arrival [get_property [get_pins [pin_name $clock_pin]] arrival_max_rise]
+    puts [format "sram clock %-36s split %-26s %d levels above its captures, %d cells, %2d pads, clock %.3f ns, captures %.3f ns, offset %.3f ns" \
+      $macro_name [$split getName] $levels [llength $cells] $pads $arrival $capture_mean [expr {$capture_mean - $arrival}]]
+    lappend sram_offsets $macro_name [expr {$capture_mean - $arrival}]
+  }
 }
 detailed_placement
 global_connect
 
 # Repairs keep off the trunk and the branch roots.
 set_dont_touch [concat [lmap cell $trunk_cells {$cell getName}] \
-  [lmap root [dict values $branch_roots] {$root getName}]]
+  [lmap root [dict values $branch_roots] {$root getName}] [lmap cell $spine_cells {$cell getName}]]
 set_dont_touch $trunk_names
 write_db $results_dir/4_1_tree.odb
 

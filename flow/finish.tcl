@@ -17,7 +17,7 @@ foreach lib $lib_files {
 foreach lib $fast_lib_files {
   read_liberty -corner fast $lib
 }
-read_db $results_dir/5_route.odb
+read_db $results_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 corner_rc {slow fast}
@@ -41,7 +41,7 @@ proc markers {report} {
   return $count
 }
 detailed_route -check_only -output_drc $results_dir/6_fill_drc.rpt
-set routed [markers $results_dir/5_route_drc.rpt]
+set routed [markers $results_dir/5_2_eco_drc.rpt]
 set filled [markers $results_dir/6_fill_drc.rpt]
 puts "router markers: $routed after routing, $filled after fill"
 

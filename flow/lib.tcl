@@ -382,6 +382,155 @@ proc channel_legalize {} {
 }
 
 # --------------------------------------------------------------------------
+# SRAM capture registers
+# --------------------------------------------------------------------------
+
+# The cells that an A_DOUT pin reaches through buffers and inverters: a
+# dict of the buffers and inverters on the way, and of the registers whose
+# D input it reaches, each by name
+proc capture_cone {macro} {
+  set found [dict create buffers {} registers {}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set frontier [list [$iterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            dict lappend found buffers [$inst getName]
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal]} {
+                lappend next [$output getNet]
+              }
+            }
+          } elseif {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+            dict lappend found registers [$inst getName]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $found
+}
+
+# Moves every register whose D input an A_DOUT pin of a 512-word SRAM
+# reaches to legal sites at that pin, in the rows just outside the macro's
+# halo on the pin edge (doc/floorplan.rst), after taking out any buffer in
+# front of it, so that the read wire is short and no logic lies in front.
+# Returns the registers.
+proc place_captures {} {
+  set block [ord::get_db_block]
+  set removed {}
+  foreach master $::sram_offset_masters {
+    foreach macro [insts_of_master $master] {
+      foreach name [dict get [capture_cone $macro] buffers] {
+        if {[string match sg13g2_inv_* [[[$block findInst $name] getMaster] getName]]} {
+          error "place_captures: inverter $name after [$macro getName]"
+        }
+        lappend removed $name
+      }
+    }
+  }
+  set removed [lsort -unique $removed]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  puts "capture registers: [llength $removed] buffers in front of them removed"
+
+  set block [ord::get_db_block]
+  set row_at [dict create]
+  foreach row [$block getRows] {
+    dict set row_at [lindex [$row getOrigin] 1] $row
+  }
+  set core_y [[$block getCoreArea] yMin]
+  set row_height [dbu $::row_height]
+  set site [dbu $::site_width]
+  set gap [dbu [expr {$::sram_halo + 1.0}]]
+
+  # Each register goes to the row beside the pin edge and the site nearest
+  # its pin that the registers placed before it leave free, pins taken
+  # from west to east.
+  set moved {}
+  foreach master $::sram_offset_masters {
+    foreach macro [insts_of_master $master] {
+      set box [$macro getBBox]
+      set loads {}
+      foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "place_captures: no place for [$macro getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+            lappend loads [list $inst $x $y]
+          }
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set below [expr {abs([lindex $loads 0 2] - [$box yMin]) < abs([lindex $loads 0 2] - [$box yMax])}]
+      set rows {}
+      for {set index 0} {$index < $::capture_rows} {incr index} {
+        if {$below} {
+          set y [expr {$core_y + (([$box yMin] - $gap - $core_y) / $row_height - 1 - $index) * $row_height}]
+        } else {
+          set y [expr {$core_y + (([$box yMax] + $gap - $core_y + $row_height - 1) / $row_height + $index) * $row_height}]
+        }
+        if {![dict exists $row_at $y]} {
+          error "place_captures: no row at [microns $y] um beside [$macro getName]"
+        }
+        lappend rows [dict get $row_at $y]
+      }
+      set ends [lrepeat [llength $rows] -1]
+      foreach load [lsort -integer -index 1 $loads] {
+        lassign $load inst pin_x
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+          set row [lindex $rows $index]
+          set end [lindex $ends $index]
+          lassign [$row getOrigin] origin_x y
+          set want [expr {$origin_x + (($pin_x - $width / 2 - $origin_x) / $site) * $site}]
+          set x [expr {max($want, $end)}]
+          set cost [expr {abs($x - $want) + $index * $row_height}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y $index [$row getOrient]]
+          }
+        }
+        lassign $best - x y index orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        lset ends $index [expr {$x + $width}]
+        lappend moved $inst
+      }
+    }
+  }
+  puts "capture registers: [llength $moved] moved to their SRAM pins"
+  return $moved
+}
+
+# --------------------------------------------------------------------------
 # Clock tracing
 # --------------------------------------------------------------------------
 

@@ -99,6 +99,19 @@ foreach buffer $port_buffers {
 # Timing-driven placement and repair
 # --------------------------------------------------------------------------
 
+# The capture registers of the 512-word SRAMs go to legal sites at their
+# data pins and stay there, since a read leaves little of the period for
+# wire. Left free, the timing-driven placement pulled them toward their
+# loads and put inverter pairs in front of them, and legalization spread
+# them up to 240 um from their pins (doc/floorplan.rst).
+set captures [place_captures]
+if {[llength $captures] != 8 * 64 + 2 * 32} {
+  error "place.tcl: the 512-word SRAMs should have [expr {8 * 64 + 2 * 32}] capture registers"
+}
+foreach inst $captures {
+  $inst setPlacementStatus FIRM
+}
+
 global_placement -incremental -timing_driven -density $place_density \
   -random_seed $place_seed
 

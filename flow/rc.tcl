@@ -170,6 +170,9 @@ proc corner_rc {corners} {
     }
     foreach kind {signal clock} {
       lassign [dict get $platform wires $kind] resistance capacitance
+      if {$kind eq "clock" && [info exists ::clock_wire_rc]} {
+        lassign $::clock_wire_rc resistance capacitance
+      }
       set_wire_rc -$kind -corner $corner -resistance $resistance \
         -capacitance [expr {$capacitance * $scale}]
     }

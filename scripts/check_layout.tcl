@@ -349,6 +349,55 @@ foreach net [$block getNets] {
 result layers $faults "signals $signal_layers, clocks $clock_layers, supply pins on TopMetal1"
 
 # --------------------------------------------------------------------------
+# SRAM capture registers
+# --------------------------------------------------------------------------
+
+# Every data output of a 512-word SRAM drives one register's D input alone,
+# within capture_reach of the pin.
+set faults {}
+set pins 0
+set farthest 0.0
+foreach master $sram_offset_masters {
+  foreach macro [insts_of_master $master] {
+    foreach iterm [$macro getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_DOUT* $pin]} {
+        continue
+      }
+      incr pins
+      set name "[$macro getName]/$pin"
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "$name drives nothing"
+        continue
+      }
+      set loads {}
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+          lappend loads $term
+        }
+      }
+      set load [lindex $loads 0]
+      if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || [[$load getInst] findITerm CLK] eq "NULL"} {
+        lappend faults "$name drives [llength $loads] pins, not one register's D"
+        continue
+      }
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      lassign [$load getAvgXY] - load_x load_y
+      set distance [microns [expr {abs($pin_x - $load_x) + abs($pin_y - $load_y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $capture_reach} {
+        lappend faults [format "%s is %.1f um from its register %s" $name $distance [[$load getInst] getName]]
+      }
+    }
+  }
+}
+if {$pins != 8 * 64 + 2 * 32} {
+  lappend faults "$pins data outputs of 512-word SRAMs, not [expr {8 * 64 + 2 * 32}]"
+}
+result captures $faults [format "%d SRAM data outputs, registers at most %.1f um away (limit %.1f)" $pins $farthest $capture_reach]
+
+# --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
 

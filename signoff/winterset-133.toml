@@ -33,3 +33,9 @@ vars = { CORE_PERIOD_NS = "7.5" }
 [[goal]]
 figure = "period_ns"
 max = 7.5
+
+# Power on the sustained workload: the energy a segment of the 8.0 ns
+# target, 190.0 mW x 8.0 / 7.5
+[[goal]]
+figure = "power_mw"
+max = 202.7

@@ -26,3 +26,8 @@ vars = { CORE_PERIOD_NS = "8.0" }
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD_NS = "8.0" }
+
+# Power on the sustained workload, release 1.1's target at 8.0 ns
+[[goal]]
+figure = "power_mw"
+max = 190.0
