@@ -34,8 +34,12 @@ Tap             last trunk buffer, at the centroid of ``u_lane*`` and
                 ``u_ctx*`` registers
 West branch     root ``sg13g2_buf_16`` beside the first trunk buffer, for
                 every sink west of the column
-Column branch   root beside the trunk buffer nearest the column, for the
-                banks' SRAMs and channel registers
+Column branch   root beside the trunk buffer nearest the column, driving a
+                spine of ``sg13g2_buf_16`` 15 um east of the column with a
+                root at the mouth of each of the four pin channels, whose
+                tree holds that channel's registers
+SRAM branches   for each 512-word SRAM, a buffered way from a point of its
+                capture registers' tree to its clock pin (section 6)
 Gated trees     each ``sg13g2_slgcp_1`` of the netlist at the centroid of
                 its registers, driving a tree of its own
 ==============  ==========================================================
@@ -43,7 +47,8 @@ Gated trees     each ``sg13g2_slgcp_1`` of the netlist at the centroid of
 The netlist has 127 clock gates driving 8 to 2,299 registers each, 14,396
 in all. Each gate is moved to the centroid of its registers and drives a
 tree of its own, which the tree builder makes with an ``sg13g2_buf_8`` at
-the root and ``sg13g2_buf_4`` cells below it, at a slew aim of 0.15 ns.
+the root and ``sg13g2_buf_4`` or ``sg13g2_buf_8`` cells below it, at a slew
+aim of 0.15 ns.
 These trees are built first, so that the trees above see their delay and
 balance the gated registers against the free ones, and their buffers are
 then held against resizing, because the trees above would otherwise swap
@@ -115,6 +120,15 @@ and a gated register also waits for its gate and the gate's own tree,
 0.2 ns to 1.2 ns at the slow corner. The tree builder is given a skew limit of 0.25 ns
 (``tree_max_skew``), which leaves 0.35 ns of the 0.6 ns for the padding of
 the branches, whose mean is matched to within 0.04 ns, and for routing.
+
+A tree over the whole column, as in release 1.2, ran its nets across the
+SRAMs, which the router takes round the long way, so its registers arrived
+up to 0.45 ns later than the tree stage had them. With a root at each
+channel's mouth every column net stays in its channel, and each channel
+root is padded to the tap's mean like the other branches (run speed-01).
+With ``sg13g2_buf_4`` alone, the gated trees of the context entries took
+1.33 ns below their gates at 7.5 ns, and the insertion delay was 3.056 ns.
+``sg13g2_buf_8`` among their buffers brought it to 2.842 ns.
 
 3. Trunk routing
 ================
@@ -194,3 +208,80 @@ within 0.11 ns of the mean of the registers at every corner. The
 constraints set no clock-path slew limit, so the slew figures are reported
 only. The sign-off's own skew figure (``clock_skew_ns``) was 0.467 ns,
 under the 0.6 ns limit.
+
+6. Early SRAM clocks
+====================
+
+A read of a 512-word SRAM takes 6.74 ns to 6.78 ns at the slow corner
+with the 5% late derate, and the capture register is a scan flip-flop,
+whose D setup at that slew is 0.32 ns by the library. At 7.5 ns and with
+0.24 ns of uncertainty a read therefore leaves 7.5 - 0.24 - 6.78 - 0.32 =
+0.16 ns for wire and clock differences. Each capture register stands at
+its data pin with no logic in front of it (doc/floorplan.rst, section 8),
+and each macro's clock arrives earlier than its capture registers by a
+planned offset of 0.45 ns (``sram_clock_offset``).
+
+The offset is built after the trees and the branch padding, from the
+estimated arrivals. The macro's clock pin is taken off its leaf. The nets
+common to every capture register's clock path are tried from the latest
+up to the trunk. For each, a branch is laid from its driver to the pin:
+an ``sg13g2_buf_16`` beside the driver, repeaters every 400 um along a way
+that runs round the column rather than over it, and an ``sg13g2_buf_4`` at
+the pin. The first net from which the pin arrives by the target, within
+0.04 ns, is kept, and delay cells in front of the branch take up what is
+left. For the banks the point is the channel root's feed, or a net between
+its pad cells, so the pad cells delay only the capture side. The result
+rings split inside the tap's tree.
+
+The offsets of the routed layout of run speed-01 (trial k) are listed
+below, from ``scripts/sram_clocks.tcl`` on the final DEF with each corner's
+extracted parasitics at 7.5 ns. The offset is the capture registers' late
+mean less the macro's late arrival. Both branches are late delays from the
+common point. The slack is that of the worst read, whose setup time is the
+library's.
+
+=========  ====================  ======  =======  =======  ======  ======  =====
+SRAM       Common point          Offset  SRAM     Capture  Read    Access  Setup
+                                 (ns)    branch   branch   slack
+=========  ====================  ======  =======  =======  ======  ======  =====
+bank 0     channel 0, pad 1      0.522   0.421    0.936    0.585   6.780   0.321
+bank 1     channel 0, pad 1      0.517   0.426    0.933    0.577   6.780   0.321
+bank 2     spine, channel 1      0.512   0.878    1.371    0.525   6.776   0.320
+bank 3     spine, channel 1      0.490   0.901    1.370    0.504   6.774   0.320
+bank 4     channel 2, pad 0      0.529   0.543    1.061    0.572   6.782   0.322
+bank 5     channel 2, pad 0      0.531   0.541    1.060    0.574   6.782   0.322
+bank 6     channel 3, pad 0      0.509   0.449    0.952    0.567   6.783   0.322
+bank 7     channel 3, pad 0      0.516   0.441    0.952    0.582   6.777   0.321
+ring 0     tap tree, level 3     0.486   0.384    0.855    0.583   6.745   0.321
+ring 1     tap tree, level 3     0.530   0.396    0.919    0.634   6.741   0.320
+=========  ====================  ======  =======  =======  ======  ======  =====
+
+The routed offsets lie 0.01 ns to 0.11 ns above the tree stage's, which
+were 0.41 ns to 0.48 ns. Outside the common part each read sees the late
+derate on the SRAM branch and the early one on the capture branch, 5% of
+1.2 ns to 2.3 ns, or 0.06 ns to 0.11 ns, and the reads keep 0.50 ns to
+0.63 ns of slack. The banks of channel 1 split highest, at the spine,
+because no later point of their tree arrived early enough, and have the
+longest branches and the smallest slack.
+
+At the fast corner the offsets are 0.19 ns to 0.23 ns, since every delay
+scales down, and the reads have 4.80 ns to 4.82 ns of slack. The capture
+registers' hold slack is at least 1.98 ns.
+
+The earlier clock costs the SRAM inputs the same time on setup and gives
+it them on hold. At the slow corner the least setup slack into an SRAM
+input is 4.38 ns (ring 0, ``A_WEN``), and the least hold slack 0.26 ns
+(ring 1, ``A_DIN[29]``). At the fast corner they are 6.20 ns and 0.06 ns
+(ring 0, ``A_DIN[20]``).
+
+7. Clock wire estimate
+======================
+
+The layout stages estimate clock wires at 1.27e-3 ohm/um and 1.66e-4 pF/um
+(``clock_wire_rc`` in ``flow/config.tcl``), which ``scripts/clock_wire_rc.py``
+measured on the routed clock nets of run merge-01 with the platform's layer
+values. Those nets run 15% on Metal2, 38% on Metal3, 38% on Metal4 and 9%
+on Metal5, which gives half the platform's clock resistance and 1.14 times
+its capacitance. With it, and with no net crossing the column, the tree
+stage put the latest register at 2.796 ns, against 2.842 ns routed, where
+release 1.1's tree stage had 0.252 ns of skew against 0.438 ns routed.

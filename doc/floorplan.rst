@@ -235,6 +235,16 @@ Placement runs in the steps listed below (``flow/place.tcl``).
     soft blockages again
 ==  ==========================================================================
 
+Before step 3 every register whose D input a data pin of a 512-word SRAM
+drives (64 for each bank, 32 for each result ring, 576 in all) is moved to
+that pin, 21 um from the macro edge outside its halo, and held in place
+through the timing-driven placement. At 7.5 ns a read leaves no room for a
+long wire or for logic in front of the register, and in a trial without
+this step the timing-driven placement pulled the result rings' registers
+toward their loads and put pairs of inverters in front of them (run
+speed-01). Legalization then spreads each macro's registers over the
+nearest rows of its channel.
+
 The placed database and DEF are ``build/winterset/3_place.odb`` and
 ``3_place.def``, and ``flow/image.tcl`` draws ``place.png`` from the DEF.
 Setup is reported at the slow corner with the 5% derates of the constraints.
@@ -265,6 +275,8 @@ pins         every signal port is on its group's edge and stretch, the clock
 layers       the signal and clock layers lie within Metal1 to the limits'
              top layer (Metal5), no supply wire is on TopMetal2, and the
              supply pins are on TopMetal1
+captures     every data pin of a 512-word SRAM drives exactly one
+             register's D input, which stands within 60 um of the pin
 scan         16 chains from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14
              on ``core_clk`` and 15 on ``host_clk``, every scan flip-flop in
              one chain, no plain flip-flop left, no chain ending on a

@@ -11,7 +11,8 @@ Winterset-BSD burst detector, block
 
 Winterset-BSD finds and demodulates AIS GMSK bursts in channelized sample
 segments. It is one flat IHP SG13G2 hard macro clocked by ``core_clk`` at
-125 MHz, with a register port on the asynchronous ``host_clk`` at 50 MHz.
+125 MHz, or at 133 MHz in the faster grade of release 2.0, with a register
+port on the asynchronous ``host_clk`` at 50 MHz.
 Samples enter at one per cycle, a differential correlator searches them for
 the training sequence and start flag over 32 Doppler hypotheses, and a pool
 of contexts rotates the detected bursts through ``LANES`` detector lanes one
@@ -61,9 +62,11 @@ core_clk    8.0 ns    40.0 ns    0.05 ns, 0.24 ns    every unit but host_regs
 host_clk    20.0 ns   40.0 ns    0.6 ns, 0.6 ns      host_regs
 ==========  ========  =========  ==================  ========================
 
-The two clocks are asynchronous. Every crossing goes through a ``sync_cell``
-wrapper (two flip-flops) and is bounded in the constraints by
-``set_max_delay -ignore_clock_latency 8.0``.
+The 133 MHz grade runs ``core_clk`` at 7.5 ns in ``func`` and changes no
+other clock, uncertainty or mode. The two clocks are asynchronous. Every
+crossing goes through a ``sync_cell`` wrapper (two flip-flops) and is
+bounded in the constraints by ``set_max_delay -ignore_clock_latency`` of
+one ``core_clk`` period of the grade (8.0 ns or 7.5 ns).
 
 3.2 Resets
 ----------
@@ -388,11 +391,11 @@ Configuration is specified in the interface document, section 5.2.
 7. Registers
 ============
 
-The registers are specified in the interface document, section 5. Release
-1.2 (``ID`` 0x57530002) adds the counter clear of its section 5.4, which
-loads every counter of section 5.3 with the increment of the clear cycle.
-The counters of release 1.0 and 1.1 (``ID`` 0x57530001) are cleared by the
-core reset alone.
+The registers are specified in the interface document, section 5. The
+counter clear of its section 5.4 loads every counter of section 5.3 with
+the increment of the clear cycle. Releases 1.2 and 2.0 (``ID`` 0x57530002)
+have it. The counters of release 1.0 and 1.1 (``ID`` 0x57530001) are
+cleared by the core reset alone.
 
 8. Unit interfaces
 ==================
