@@ -19,7 +19,7 @@ LAYOUT_PERIOD_NS := 7.5
 CORE_PERIOD_NS   ?= $(LAYOUT_PERIOD_NS)
 export CORE_PERIOD_NS
 
-.PHONY: synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
+.PHONY: sram-clocks synth floorplan place bench equivalence equivalence-layout equivalence-final early layout-check layout-check-routed power-breakdown cell-area ci signoff clean doc-image FORCE
 .DELETE_ON_ERROR:
 
 # ==========================================================================
@@ -251,6 +251,16 @@ signoff_out  := build/signoff/$(POWER_CONFIG)
 power-breakdown: $(signoff_out)/power/instances.tsv $(BUILD)/final.v $(signoff_out)/report.json
 	python3 scripts/power_breakdown.py $^ > $(BUILD)/power_breakdown_$(POWER_CONFIG).txt; status=$$?; cat $(BUILD)/power_breakdown_$(POWER_CONFIG).txt; exit $$status
 
+# The 512-word SRAMs' clocks against their capture registers, and the
+# slack of their reads and inputs, at both corners
+sram-clocks: $(BUILD)/finish.done
+	@failed=0; \
+	for corner in slow fast; do \
+	  if SRAM_CORNER=$$corner $(call layout,scripts/sram_clocks.tcl,$(BUILD)/sram_clocks_$$corner.log); then :; else failed=$$((failed + 1)); fi; \
+	  grep -h -e '^FAULT' -e '^SRAM CLOCKS' $(BUILD)/sram_clocks_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
 cell-area: $(BUILD)/finish.done
 	python3 scripts/cell_area.py $(BUILD)/final.def > $(BUILD)/cell_area.txt; status=$$?; cat $(BUILD)/cell_area.txt; exit $$status
 
@@ -275,7 +285,7 @@ ci:
 # 8.0 ns and at 7.5 ns, then the project's own checks, those that depend on
 # the period at both. Each check runs whatever the others give, and the
 # target fails at the end if any of them failed.
-project_checks := clock-report xcheck-netlist scan-check layout-check-routed cell-area equivalence-final views
+project_checks := clock-report sram-clocks xcheck-netlist scan-check layout-check-routed cell-area equivalence-final views
 grade_checks   := 8.0:winterset 7.5:winterset-133
 
 # A run whose figures are to be kept is made with SIGNOFF_FLAGS=--record,
