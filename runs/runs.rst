@@ -267,3 +267,23 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,847,889 cells, 60.77% routed; DEF and hand-off views equal to release-1.2's
      - release-1.2b.rst
+   * - merge-01
+     - 4b41a0b
+     - the merged counter clear at 8.0 ns to GDS and ``make signoff``; SIGNOFF PASS winterset, 29 passed, project checks passed (third try: the first failed crossings, the second ran out of memory)
+     - +0.206
+     - 0
+     - +0.043
+     -
+     - 0
+     - 2,824,605 cells, 60.44% routed
+     - merge-01.rst
+   * - speed-01
+     - da261a3, trial k
+     - the flow at 7.5 ns through fill in trials a to k; clock report, layout check and SRAM clock report passed on trial k
+     - +0.504 (flow)
+     - 0
+     - +0.040
+     -
+     - 0
+     - 2,838,498 cells, 60.64% routed
+     - speed-01.rst
