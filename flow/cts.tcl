@@ -336,7 +336,7 @@ foreach branch {west column} {
   foreach channel [lsort -integer [dict keys $channel_sinks]] {
     set y [expr {([tcl::mathfunc::min {*}[dict get $channel_y $channel]] + [tcl::mathfunc::max {*}[dict get $channel_y $channel]]) / 2}]
     set spine_net [odb::dbNet_create $block clk_spine_$channel]
-    lappend spine_cells [add_cell $branch_buffer clk_spine_$channel $feed $spine_net $spine_x $y]
+    lappend spine_cells [add_cell $branch_buffer clk_spine_${channel}_buf $feed $spine_net $spine_x $y]
     set channel_net [odb::dbNet_create $block clk_channel_$channel]
     set channel_root [add_cell $branch_buffer clk_channel_${channel}_root $spine_net $channel_net \
       [expr {$spine_x - [dbu $spine_aside]}] $y]
