@@ -108,6 +108,13 @@ From the clock report, slow corner::
     core_clk   24099 sinks  insertion 2.842 ns (earliest 1.565)  skew 0.568 ns  mean 2.465 ns
     CLOCK REPORT PASS func slow
 
+The first release run of trial k's flow (commit 6a8f653) stopped at the
+sign-off's ``equiv``, 0 of 1: the spine buffers carried the names of their
+own output nets (``clk_spine_0`` to ``clk_spine_3``), which a Verilog
+netlist cannot hold. A search of trial k's netlist for names that are both
+a cell and a wire found these four alone. They were renamed in commit
+ec1234e, which changes no place or connection.
+
 5. Not run
 ==========
 
