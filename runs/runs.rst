@@ -287,3 +287,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,838,498 cells, 60.64% routed
      - speed-01.rst
+   * - release-2.0
+     - ec1234e
+     - the 7.5 ns layout to GDS, both sign-offs and every project check; SIGNOFF PASS winterset (8.0 ns), SIGNOFF FAIL winterset-133 on the locked bench's backpressure run alone; project checks passed
+     - +0.504 at 7.5 ns
+     - 0
+     - +0.054
+     -
+     - 0
+     - 2,838,498 cells, 60.64% routed
+     - release-2.0.rst
