@@ -24,10 +24,8 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
 # The kit's extra DRC rules are left to a run of their own, since they run
-# on one core each. In the latest run, on the release 1.2 GDS (run
-# extra-drc-05), all six decks ended with 0 errors in 9,416 s, the longest,
-# extra0, in 2 h 15.4 min; on this configuration's release 1.1 GDS (run
-# extra-drc-04) they ended with 0 errors in 9,149 s. The main rules still
+# on one core each and add over two hours to the check; each such run on a
+# release GDS has its record in runs/ (extra-drc-NN). The main rules still
 # run, and the sign-off prints this setting on every run.
 [decks]
 extra_rules = false
