@@ -297,3 +297,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,838,498 cells, 60.64% routed
      - release-2.0.rst
+   * - extra-drc-06
+     - ec1234e, on the GDS of release-2.0
+     - the kit's extra DRC rules to the end, alone on the machine, first in the session; extra0 ended in 1 h 46.6 min, the check in 7,214 s
+     -
+     -
+     -
+     -
+     - 0 in all six decks
+     -
+     - extra-drc-06.rst
