@@ -292,12 +292,19 @@ grade_checks   := 8.0:winterset 7.5:winterset-133
 # which writes runs/signoff.csv for the record check.
 SIGNOFF_FLAGS ?=
 
+# The verdict of a configuration's whole run, from its report: only PASS is
+# signed off. A run exits 0 on OPEN (every failure on signoff/pending) and
+# PARTIAL too, so the exit status alone does not tell.
+signoff_verdict = python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))["verdict"]; print("verdict " + v + ": " + sys.argv[1]); sys.exit(v != "PASS")' $(1)/report.json
+
 signoff:
 	rm -rf $(BUILD)
 	@failed=""; \
 	if $(MAKE) gds; then \
 	  $(signoff_run) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	  $(call signoff_verdict,build/signoff/winterset) || failed="$$failed sign-off-verdict"; \
 	  $(signoff_run_133) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off-133"; \
+	  $(call signoff_verdict,build/signoff/winterset-133) || failed="$$failed sign-off-133-verdict"; \
 	  for check in $(project_checks); do \
 	    echo "==== $$check"; \
 	    $(MAKE) $$check || failed="$$failed $$check"; \
