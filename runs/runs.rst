@@ -307,3 +307,13 @@ otherwise. Each run has a record in this folder.
      - 0 in all six decks
      -
      - extra-drc-06.rst
+   * - release-2.0b
+     - fcc28d9
+     - as release-2.0, again on the commit that changed the sign-off settings' comment on the extra DRC rules; SIGNOFF PASS winterset (8.0 ns), SIGNOFF OPEN winterset-133 with every open item on the locked bench's pending rows; project checks passed
+     - +0.504 at 7.5 ns
+     - 0
+     - +0.054
+     -
+     - 0
+     - 2,838,498 cells, 60.64% routed; DEF and hand-off views equal to release-2.0's
+     - release-2.0b.rst
