@@ -106,4 +106,6 @@ configurations were written to ``runs/signoff.csv``.
 
 The kit's extra DRC rules have not been run on this GDS. They take about
 2.6 hours alone on the machine, which the session did not leave after this
-run. Power was computed at the typical corner only.
+run. (They ran afterwards, first in the next session and alone on the
+machine, as run extra-drc-06: 0 errors in all six decks.) Power was
+computed at the typical corner only.
