@@ -109,11 +109,14 @@ segment slots. Word ``w`` of slot ``z`` is stored in bank ``w mod 8`` at row
 ``z * 128 + w / 8``.
 
 The writer publishes for each slot the number of words written (0 to 1,024),
-an ``ended`` flag, the segment's tag and a 3-bit segment sequence number.
-When a segment ends early, its last partial word is written padded with
-zero samples and the slot is marked ended, as soon as the sample with the
-new tag arrives, even when that sample has to wait in the skid register. A slot is also marked ended after
-its 1,024th word.
+an ``ended`` flag, the segment's tag and the busy slots whose segments
+started earlier. That order is recorded as each segment starts, since slots
+are released out of order and any number of segments can pass while an old
+slot waits. When a segment ends early, its last partial word is written
+padded with zero samples, the slot is marked ended and the correlator is
+given the segment's end, as soon as the sample with the new tag arrives,
+even when that sample has to wait in the skid register. A slot is also
+marked ended after its 1,024th word.
 
 A slot is busy from its first sample until it is released. A slot is released
 when the correlator has finished its segment and no candidate of that slot
@@ -435,12 +438,15 @@ are flattened into packed vectors, element ``e`` of width ``w`` at
 ``bw_bank[2:0]``, ``bw_row[8:0]``, ``bw_data[63:0]`` (always granted, the
 scheduler's arbiter puts it first); correlator stream ``cs_valid``,
 ``cs_data[15:0]``, ``cs_first``, ``cs_slot[1:0]``, ``cs_end``,
-``cs_end_slot[1:0]`` (``cs_end`` comes with the 4,096th sample, or in the
-cycle that the first sample of the next segment is taken after a tag
-change; the correlator ends the old segment before it starts the new one);
+``cs_end_slot[1:0]`` (``cs_end`` comes with the 4,096th sample or, after a tag
+change, with the next segment's first sample, or alone when that sample
+goes to the skid register; the correlator ends the old segment before it
+starts the new one);
 slot status ``slot_busy[3:0]``, ``slot_ended[3:0]``, ``slot_words[43:0]``
-(11 bits a slot), ``slot_tag[47:0]``, ``slot_seq[11:0]``; ``slot_release[3:0]``
-in; events ``ev_segment``, ``ev_early_end``.
+(11 bits a slot), ``slot_tag[47:0]``, ``slot_older[15:0]`` (bit ``y`` of
+slot ``z`` at ``[4z + y]``, set when slot ``y`` was busy as slot ``z``
+started); ``slot_release[3:0]`` in; events ``ev_segment``,
+``ev_early_end``.
 
 ``sync_corr``: ``cs_*`` in; config ``thresh[7:0]``, ``flag_share[5:0]``,
 ``floor_init[15:0]``; candidate out ``cand_valid``, ``cand_slot[1:0]``,

@@ -22,7 +22,7 @@ module burst_sched
   input  logic [SLOTS-1:0]              slot_ended,
   input  logic [SLOTS*WCOUNT_W-1:0]     slot_words,
   input  logic [SLOTS*TAG_W-1:0]        slot_tag,
-  input  logic [SLOTS*SEQ_W-1:0]        slot_seq,
+  input  logic [SLOTS*SLOTS-1:0]        slot_older,
   output logic [SLOTS-1:0]              slot_release,
 
   input  logic                          seg_done,
@@ -246,12 +246,8 @@ module burst_sched
     // A slot is left once its segment is finished and its queue is empty
     assign slot_live[z] = slot_busy[z] && !(finished_q[z] && queued == '0);
 
-    for (genvar y = 0; y < SLOTS; y++) begin : g_ahead
-      logic [SEQ_W-1:0] distance;
-
-      assign distance = slot_seq[z*SEQ_W +: SEQ_W] - slot_seq[y*SEQ_W +: SEQ_W];
-      assign ahead[y] = y != z && slot_live[y] && distance != '0 && !distance[SEQ_W-1];
-    end
+    // A live slot whose segment started earlier is ahead
+    assign ahead = slot_live & slot_older[z*SLOTS +: SLOTS];
 
     assign slot_first[z] = slot_live[z] && ahead == '0;
 
@@ -522,6 +518,9 @@ module burst_sched
     a_reserve_free : assert property (@(posedge clk) disable iff (!rst_n)
       reserve[e] |-> !busy_q[e]);
   end
+
+  a_one_first : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_live != '0 |-> $onehot(slot_first));
 
   a_pop_when_asked : assert property (@(posedge clk) disable iff (!rst_n)
     pop_ack |-> pop_req);

@@ -30,7 +30,7 @@ module seg_writer
   output logic [SLOTS-1:0]        slot_ended,
   output logic [SLOTS*WCOUNT_W-1:0] slot_words,
   output logic [SLOTS*TAG_W-1:0]  slot_tag,
-  output logic [SLOTS*SEQ_W-1:0]  slot_seq,
+  output logic [SLOTS*SLOTS-1:0]  slot_older,
   input  logic [SLOTS-1:0]        slot_release,
 
   output logic                    ev_segment,
@@ -47,7 +47,6 @@ module seg_writer
   logic [TAG_W-1:0]      cur_tag_q;
   logic [SAMPLE_IDX_W:0] count_q;
   logic [47:0]           partial_q;
-  logic [SEQ_W-1:0]      seq_next_q;
 
   logic                  skid_valid_q;
   logic [SMP_W-1:0]      skid_data_q;
@@ -57,7 +56,7 @@ module seg_writer
   logic [SLOTS-1:0]      ended_q;
   logic [WCOUNT_W-1:0]   words_q [SLOTS];
   logic [TAG_W-1:0]      tag_q   [SLOTS];
-  logic [SEQ_W-1:0]      seq_q   [SLOTS];
+  logic [SLOTS-1:0]      older_q [SLOTS];
 
   // Write publication, one cycle behind the bank write
   logic                  pub_word_q;
@@ -132,7 +131,6 @@ module seg_writer
       cur_tag_q    <= '0;
       count_q      <= '0;
       partial_q    <= '0;
-      seq_next_q   <= '0;
     end else begin
       if (early_end) begin
         seg_closed_q <= 1'b1;
@@ -145,7 +143,6 @@ module seg_writer
         cur_tag_q    <= in_tag;
         count_q      <= 13'd1;
         partial_q    <= {32'd0, in_data};
-        seq_next_q   <= seq_next_q + 1'b1;
       end else if (append) begin
         count_q <= count_q + 1'b1;
         // Write each position through a constant select, because Yosys reads
@@ -209,7 +206,7 @@ module seg_writer
       cs_data     <= in_data;
       cs_first    <= start_now;
       cs_slot     <= start_now ? free_slot : cur_slot_q;
-      cs_end      <= last_sample | (start_now & tag_change & ~seg_full);
+      cs_end      <= last_sample | early_end;
       cs_end_slot <= cur_slot_q;
 
       pub_word_q  <= pad_write | word_done;
@@ -229,7 +226,7 @@ module seg_writer
       for (int z = 0; z < SLOTS; z++) begin
         words_q[z] <= '0;
         tag_q[z]   <= '0;
-        seq_q[z]   <= '0;
+        older_q[z] <= '0;
       end
     end else begin
       for (int z = 0; z < SLOTS; z++) begin
@@ -249,15 +246,27 @@ module seg_writer
           ended_q[z] <= 1'b1;
         end
 
-        // A free slot follows the incoming tag and the next sequence
-        // number, so that the port path does not reach their enables
+        // A free slot follows the incoming tag, so that the port path does
+        // not reach its enable
         if (!busy_q[z]) begin
           tag_q[z] <= in_tag;
-          seq_q[z] <= seq_next_q;
         end
 
         if (start_now && free_slot == SLOT_W'(z)) begin
           busy_q[z] <= 1'b1;
+        end
+      end
+
+      // Segment order: a starting slot is younger than every slot still
+      // busy, and older than none. Slots are released out of order, so no
+      // wrapping count can hold this order.
+      if (start_now) begin
+        for (int z = 0; z < SLOTS; z++) begin
+          if (free_slot == SLOT_W'(z)) begin
+            older_q[z] <= busy_q & ~slot_release;
+          end else begin
+            older_q[z] <= older_q[z] & ~(SLOTS'(1) << free_slot);
+          end
         end
       end
     end
@@ -266,7 +275,7 @@ module seg_writer
   for (genvar z = 0; z < SLOTS; z++) begin : g_status
     assign slot_words[z*WCOUNT_W +: WCOUNT_W] = words_q[z];
     assign slot_tag[z*TAG_W +: TAG_W]         = tag_q[z];
-    assign slot_seq[z*SEQ_W +: SEQ_W]         = seq_q[z];
+    assign slot_older[z*SLOTS +: SLOTS]       = older_q[z];
   end
 
   assign slot_busy  = busy_q;

@@ -23,7 +23,6 @@ package wbsd_pkg;
   localparam int SLOTS        = 4;
   localparam int SLOT_W       = 2;
   localparam int WCOUNT_W     = 11;
-  localparam int SEQ_W        = 3;
   localparam int BANKS        = 8;
   localparam int BANK_W       = 3;
   localparam int ROW_W        = 9;

@@ -107,7 +107,7 @@ module winterset
   logic [3:0]            slot_ended;
   logic [43:0]           slot_words;
   logic [47:0]           slot_tag;
-  logic [11:0]           slot_seq;
+  logic [15:0]           slot_older;
   logic [3:0]            slot_release;
 
   seg_writer u_writer (
@@ -132,7 +132,7 @@ module winterset
     .slot_ended   (slot_ended),
     .slot_words   (slot_words),
     .slot_tag     (slot_tag),
-    .slot_seq     (slot_seq),
+    .slot_older   (slot_older),
     .slot_release (slot_release),
     .ev_segment   (ev_segment),
     .ev_early_end (ev_early_end)
@@ -268,7 +268,7 @@ module winterset
     .slot_ended      (slot_ended),
     .slot_words      (slot_words),
     .slot_tag        (slot_tag),
-    .slot_seq        (slot_seq),
+    .slot_older      (slot_older),
     .slot_release    (slot_release),
     .seg_done        (seg_done),
     .seg_done_slot   (seg_done_slot),

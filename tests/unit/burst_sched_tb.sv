@@ -57,7 +57,7 @@ module burst_sched_tb;
   logic [3:0]                  slot_ended;
   logic [43:0]                 slot_words;
   logic [47:0]                 slot_tag;
-  logic [11:0]                 slot_seq;
+  logic [15:0]                 slot_older;
   logic [3:0]                  slot_release;
   logic                        seg_done;
   logic [1:0]                  seg_done_slot;
@@ -298,7 +298,7 @@ module burst_sched_tb;
     slot_ended   = '0;
     slot_words   = '0;
     slot_tag     = '0;
-    slot_seq     = '0;
+    slot_older   = '0;
     seg_done     = 1'b0;
     seg_done_slot = '0;
     cand_valid   = 1'b0;
@@ -526,7 +526,10 @@ module burst_sched_tb;
         slot_ended[z]            <= 1'b0;
         slot_words[11*z +: 11]   <= '0;
         slot_tag[12*z +: 12]     <= seg_mem[write_seg][11:0];
-        slot_seq[3*z +: 3]       <= 3'(write_seg);
+        for (int y = 0; y < 4; y++) begin
+          slot_older[4*z + y] <= y != z && slot_seg[y] >= 0;
+          if (y != z) slot_older[4*y + z] <= 1'b0;
+        end
       end
     end else if (writing) begin
       if (pause_left > 0) begin

@@ -36,7 +36,7 @@ module seg_writer_tb;
   logic [3:0]               slot_ended;
   logic [43:0]              slot_words;
   logic [47:0]              slot_tag;
-  logic [11:0]              slot_seq;
+  logic [15:0]              slot_older;
   logic [3:0]               slot_release;
   logic                     ev_segment;
   logic                     ev_early_end;
