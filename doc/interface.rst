@@ -339,24 +339,34 @@ transfer clears every counter or none.
 -------------------------
 
 ``core_rst_n`` and ``host_rst_n`` are asynchronous and active low. Each
-reset is asserted at once, asynchronously, in both clock domains, and
-released through two-stage synchronizers, one in each domain, so that either
-reset clears both ends of every crossing. The timing of each reset is given
-below.
+reset is asserted at once, asynchronously, in its own clock domain, and
+released there through a two-stage synchronizer. In the other domain it
+reaches the ends of the crossings through three stages whose first alone
+the pin clears, so it is asserted and released there at an edge of that
+domain's clock, and no register that the reset leaves running sees its
+assertion except through a register of its own clock. The timing of each
+reset is given below.
 
-==============  ===========  ====================================================
-Reset           Min. length  Release
-==============  ===========  ====================================================
-``core_rst_n``  80 ns        core logic on the second ``core_clk`` edge after the
-                             pin rises, the host end of the crossings on the
-                             second ``host_clk`` edge
-``host_rst_n``  80 ns        host logic on the second ``host_clk`` edge after the
-                             pin rises, the core end of the crossings on the
-                             second ``core_clk`` edge
-==============  ===========  ====================================================
+==============  ===========  ==================================  ==================================
+Reset           Min. length  Assertion                           Release
+==============  ===========  ==================================  ==================================
+``core_rst_n``  80 ns        core logic at once, the host end    core logic on the second
+                             of the crossings on the second      ``core_clk`` edge after the pin
+                             ``host_clk`` edge after the pin     rises, the host end of the
+                             falls                               crossings on the third
+                                                                 ``host_clk`` edge
+``host_rst_n``  80 ns        host logic at once, the core end    host logic on the second
+                             of the crossings on the second      ``host_clk`` edge after the pin
+                             ``core_clk`` edge after the pin     rises, the core end of the
+                             falls                               crossings on the third
+                                                                 ``core_clk`` edge
+==============  ===========  ==================================  ==================================
 
+Each edge count can be one more where the pin changes close to an edge.
 The minimum length is four ``host_clk`` periods. The clocks need not run
-while a reset is low, but both must run for a release to complete. While
+while a reset is low, but both must run for a release to complete. A
+clock that starts only after the release still clears its end of the
+crossings on its second edge, before that end is released. While
 ``test_mode`` is high, neither reset pin has any effect and both domains run
 as if no reset were asserted. The resets may be asserted together, as at
 power-up, and may be released in either order.
@@ -383,9 +393,11 @@ Core register of the clear request      cleared                                k
                                                                                registered still takes place
 ``reg_ack``, ``reg_rdata``,             unaffected                             0
 ``reg_irq``
-Handshakes of every crossing            cleared at both ends                   cleared at both ends
-Interrupt events not yet in             lost                                   lost
-``IRQ_STAT``
+Configuration handshake                 cleared at both ends                   cleared at both ends
+Snapshot and interrupt handshakes       kept, so a sent set of events or a     cleared at both ends
+                                        snapshot completes
+Interrupt events not yet in             lost, unless the core had sent         lost
+``IRQ_STAT``                            them before the reset
 After the release                       the host domain sends the whole        the host domain sends the default
                                         set, and the core starts when it       set, which clears ``enable`` in the
                                         has arrived                            core, so ``smp_ready`` falls
@@ -459,8 +471,12 @@ gives the same results.
        instant.
    * - An access to a status or counter register while the core is in
        reset
-     - Not acknowledged until the core has left reset. A read is then
-       answered from a snapshot taken after the release.
+     - Not acknowledged until the host end of the crossings has left reset.
+       A read is then answered from a snapshot taken after the release. A
+       read whose snapshot was taken before the host end saw the reset
+       (section 6.1) completes with that snapshot, which holds the value
+       before the reset or, taken in the cycle in which the reset falls,
+       bits of the value before it and of zero.
    * - An access to a host-domain register while the core is in reset
      - Acknowledged. A configuration written during the reset is sent to
        the core after its release.

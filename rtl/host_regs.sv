@@ -48,7 +48,7 @@ module host_regs
   input  logic [LANES*(LANES+1)-1:0] byp_hit
 );
 
-  // Both ends of every crossing are cleared by either reset
+  // Both ends of the configuration crossing are cleared by either reset
   logic host_cross_rst_n;
   logic core_cross_rst_n;
 
@@ -103,6 +103,7 @@ module host_regs
   ) u_core (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .host_rst_n     (host_rst_core_n),
     .cross_rst_n    (core_cross_rst_n),
     .cfg_req        (cfg_req),
     .cfg_enable     (cfg_enable),

@@ -54,14 +54,14 @@ module reg_bus
 
   sync_cell u_snap_ack (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (rst_n),
     .d     (snap_ack),
     .q     (snap_ack_sync)
   );
 
   sync_cell u_irq_req (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (rst_n),
     .d     (irq_req),
     .q     (irq_req_sync)
   );
@@ -196,19 +196,17 @@ module reg_bus
   end
 
   // ==========================================================================
-  // Handshakes, cleared by either reset
+  // Handshakes
   // ==========================================================================
 
+  // The configuration handshake is cleared by either reset, the snapshot
+  // and interrupt handshakes by the host reset alone.
   assign cfg_start = cfg_dirty_q & ~cfg_busy & ~cfg_write;
 
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       cfg_dirty_q <= 1'b1;
       cfg_req     <= 1'b0;
-      snap_busy_q <= 1'b0;
-      snap_req    <= 1'b0;
-      snap_index  <= '0;
-      irq_seen_q  <= 1'b0;
     end else begin
       if (cfg_start) begin
         cfg_req     <= ~cfg_req;
@@ -216,7 +214,16 @@ module reg_bus
       end else if (cfg_write) begin
         cfg_dirty_q <= 1'b1;
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_busy_q <= 1'b0;
+      snap_req    <= 1'b0;
+      snap_index  <= '0;
+      irq_seen_q  <= 1'b0;
+    end else begin
       if (snap_start) begin
         snap_busy_q <= 1'b1;
         snap_req    <= ~snap_req;

@@ -10,6 +10,7 @@ module reg_core
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  host_rst_n,
   input  logic                  cross_rst_n,
 
   input  logic                  cfg_req,
@@ -61,6 +62,11 @@ module reg_core
   // Incoming toggles
   // ==========================================================================
 
+  // The configuration handshake is cleared by either reset. The snapshot
+  // and interrupt handshakes are cleared by the host reset alone, so that
+  // the core reset, which the host domain sees two host_clk edges late,
+  // never changes the data that the host may be taking.
+
   logic cfg_req_sync;
   logic snap_req_sync;
   logic irq_ack_sync;
@@ -74,14 +80,14 @@ module reg_core
 
   sync_cell u_snap_req (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (host_rst_n),
     .d     (snap_req),
     .q     (snap_req_sync)
   );
 
   sync_cell u_irq_ack (
     .clk   (clk),
-    .rst_n (cross_rst_n),
+    .rst_n (host_rst_n),
     .d     (irq_ack),
     .q     (irq_ack_sync)
   );
@@ -232,11 +238,17 @@ module reg_core
 
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
-      cfg_ack   <= 1'b0;
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= cfg_req_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       snap_ack  <= 1'b0;
       snap_data <= '0;
     end else begin
-      cfg_ack <= cfg_req_sync;
       if (snap_req_sync != snap_ack) begin
         snap_ack  <= snap_req_sync;
         snap_data <= snap_value;
@@ -263,17 +275,25 @@ module reg_core
   assign irq_pend_next = irq_pend_q | irq_event;
   assign irq_idle      = irq_req == irq_ack_sync;
 
+  // Causes not yet sent are lost in either reset, while a sent set
+  // finishes its handshake.
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       irq_pend_q <= '0;
-      irq_req    <= 1'b0;
-      irq_bits   <= '0;
     end else if (irq_idle && irq_pend_next != '0) begin
       irq_pend_q <= '0;
-      irq_req    <= ~irq_req;
-      irq_bits   <= irq_pend_next;
     end else begin
       irq_pend_q <= irq_pend_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      irq_req  <= 1'b0;
+      irq_bits <= '0;
+    end else if (irq_idle && irq_pend_next != '0) begin
+      irq_req  <= ~irq_req;
+      irq_bits <= irq_pend_next;
     end
   end
 

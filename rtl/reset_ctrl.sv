@@ -41,20 +41,39 @@ module reset_ctrl (
     .q     (host_in_host_n)
   );
 
-  // Other domains
-  sync_cell u_core_host (
-    .clk   (host_clk),
-    .rst_n (core_pin_n),
-    .d     (1'b1),
-    .q     (core_in_host_n)
-  );
+  // Other domains. The other pin clears only the first stage, and the two
+  // stages behind it have no reset, so each crossing end is cleared and
+  // released at an edge of its own clock. Registers there that this reset
+  // leaves running are then timed against it like any other register.
+  logic [2:0] core_host_q;
+  logic [2:0] host_core_q;
 
-  sync_cell u_host_core (
-    .clk   (core_clk),
-    .rst_n (host_pin_n),
-    .d     (1'b1),
-    .q     (host_in_core_n)
-  );
+  always_ff @(posedge host_clk or negedge core_pin_n) begin
+    if (!core_pin_n) begin
+      core_host_q[0] <= 1'b0;
+    end else begin
+      core_host_q[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    core_host_q[2:1] <= core_host_q[1:0];
+  end
+
+  always_ff @(posedge core_clk or negedge host_pin_n) begin
+    if (!host_pin_n) begin
+      host_core_q[0] <= 1'b0;
+    end else begin
+      host_core_q[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    host_core_q[2:1] <= host_core_q[1:0];
+  end
+
+  assign core_in_host_n = core_host_q[2];
+  assign host_in_core_n = host_core_q[2];
 
   assign core_rst_sync_n = core_in_core_n | test_mode;
   assign host_rst_sync_n = host_in_host_n | test_mode;
