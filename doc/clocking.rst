@@ -136,7 +136,12 @@ With ``sg13g2_buf_4`` alone, the gated trees of the context entries took
 The trunk nets, from the ``core_clk`` port to the tap, carry the rule
 ``clock_trunk``, which doubles the width and spacing of Metal4 and Metal5,
 and are routed on those two layers only. They are not touched by timing
-repair. The tree builder gives its own root nets a non-default rule as well
+repair. The column's spine and the long nets of the SRAM branches are
+routed on Metal4 and Metal5 as well, at the default width, because the
+estimate then prices them by those layers. Estimated with the mean clock
+wire of section 7, the spine took 0.36 ns more than it did routed, so the
+channel registers, padded to the tap by that estimate, were the earliest
+of the clock (0.25 ns before the mean in release run release-2.0b). The tree builder gives its own root nets a non-default rule as well
 (``-apply_ndr root_only``). Other clock nets are routed on Metal3 to Metal5
 like the rest of the clocks.
 
@@ -148,14 +153,16 @@ and its extracted parasitics, once for each mode (``func``, ``shift``) at
 each corner (slow, typical, fast). Each run traces every clock from its
 port through buffers, inverters and clock gates to the register and SRAM
 clock pins and reads the early and late arrival of the rising edge at each.
-It reports the following figures.
+It reports the following figures, and lists the registers' own spread and
+each SRAM clock against the mean.
 
 =================  ========================================================
 Figure             Definition
 =================  ========================================================
 Insertion delay    latest late arrival at any sink, derates included
-Skew               spread of the sinks' arrivals, each taken midway between
-                   its early and late arrival
+Skew               spread of the arrivals of every sink, register and SRAM
+                   clock pins alike, each taken midway between its early
+                   and late arrival
 Mean               mean of those arrivals over the registers, SRAMs left out
 Port offset        arrival of a register that a ``smp_*``, ``res_*`` or
                    ``reg_*`` path starts or ends at, less the mean
@@ -220,6 +227,15 @@ whose D setup at that slew is 0.32 ns by the library. At 7.5 ns and with
 its data pin with no logic in front of it (doc/floorplan.rst, section 8),
 and each macro's clock arrives earlier than its capture registers by a
 planned offset of 0.45 ns (``sram_clock_offset``).
+
+No SRAM clock may arrive earlier than the latest register less 0.40 ns
+(``sram_skew_room``), so that the skew over every sink stays within its
+limit, and where that floor is later than the capture registers' mean less
+the planned offset, the floor is the target. Routed, the latest register
+came 0.06 ns later and the earliest SRAM clock 0.04 ns earlier than the
+estimate had them, and the skew over every sink was 0.477 ns (run
+skew-01). The requirements ask for 125 MHz, where a read has
+0.5 ns more, so the skew limit comes before the planned offset.
 
 The offset is built after the trees and the branch padding, from the
 estimated arrivals. The macro's clock pin is taken off its leaf. The nets

@@ -242,6 +242,12 @@ set branch_pad_cells {
 set sram_offset_masters   [list $sram_512x64 $sram_512x32]
 set sram_clock_offset     0.45
 set sram_offset_tolerance 0.04
+
+# An SRAM clock comes no earlier than this before the latest register, as
+# estimated, for the 0.6 ns skew over every sink. Routed, the latest
+# register came 0.06 ns later and the earliest SRAM clock 0.04 ns earlier
+# than estimated, and the skew was 0.477 ns (run skew-01).
+set sram_skew_room        0.40
 set sram_clock_buffer     sg13g2_buf_4
 set sram_branch_head      sg13g2_buf_16
 set sram_branch_step      400.0

@@ -333,6 +333,7 @@ foreach branch {west column} {
     dict lappend channel_sinks [expr {[bank_index [[$iterm getInst] getName]] / 2}] $iterm
   }
   set feed $net
+  set spine_names [list [$net getName]]
   foreach channel [lsort -integer [dict keys $channel_sinks]] {
     set y [expr {([tcl::mathfunc::min {*}[dict get $channel_y $channel]] + [tcl::mathfunc::max {*}[dict get $channel_y $channel]]) / 2}]
     set spine_net [odb::dbNet_create $block clk_spine_$channel]
@@ -345,6 +346,7 @@ foreach branch {west column} {
     dict set branch_sinks channel_$channel [dict get $channel_sinks $channel]
     lappend tree_nets $channel_net
     set feed $spine_net
+    lappend spine_names [$spine_net getName]
     puts [format "branch column: channel %d root at %.1f %.1f um, %d sinks" $channel \
       [microns [expr {$spine_x - [dbu $spine_aside]}]] [microns $y] [llength [dict get $channel_sinks $channel]]]
   }
@@ -363,8 +365,16 @@ foreach net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr $trunk_rule -net [$net getName]
   lappend trunk_names [$net getName]
 }
+# The spine runs on the trunk's layers too. On the layers of the
+# estimate's mean clock wire its nets came out 0.36 ns slower than routed
+# (release run release-2.0), so the padding made the channels' registers
+# the earliest of the clock.
+set layer_names $trunk_names
+if {[info exists spine_names]} {
+  set layer_names [concat $layer_names $spine_names]
+}
 if {[info commands layout_hook] ne ""} {
-  layout_hook cts_trunk [list $trunk_names $trunk_layers]
+  layout_hook cts_trunk [list $layer_names $trunk_layers]
 }
 detailed_placement
 
@@ -609,6 +619,15 @@ proc sram_branch {split macro_net pin_place name bank} {
     set feed $next
   }
   lappend cells [add_cell $::sram_clock_buffer ${name}_buf $feed $macro_net $pin_x $pin_y]
+
+  # The branch's long nets go on the trunk's layers, as the spine's do
+  set nets {}
+  foreach inst [lrange $cells 0 end-1] {
+    lappend nets [[[$inst findITerm X] getNet] getName]
+  }
+  if {[info commands layout_hook] ne ""} {
+    layout_hook cts_trunk [list $nets $::trunk_layers]
+  }
   return $cells
 }
 
@@ -641,6 +660,21 @@ foreach inst [insts_of_master $sram_512x64] {
     [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
 }
 
+# No SRAM clock may come earlier than the latest register less the skew
+# room, so that the skew over every sink stays within its limit.
+set register_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  set name [get_property $pin full_name]
+  set inst [$block findInst [string map {\\ {}} [file dirname $name]]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    lappend register_pins $name
+  }
+}
+set register_latest [latest_arrival $register_pins]
+set sram_floor [expr {$register_latest - $sram_skew_room}]
+puts [format "sram clocks: latest of %d registers %.3f ns, no SRAM clock before %.3f ns" \
+  [llength $register_pins] $register_latest $sram_floor]
+
 set sram_offsets {}
 foreach master $sram_offset_masters {
   foreach macro [insts_of_master $master] {
@@ -651,7 +685,7 @@ foreach master $sram_offset_masters {
       error "cts.tcl: no capture register found for $macro_name"
     }
     set capture_mean [mean_arrival [lmap iterm $captures {pin_name $iterm}]]
-    set target [expr {$capture_mean - $sram_clock_offset}]
+    set target [expr {max($capture_mean - $sram_clock_offset, $sram_floor)}]
 
     # Nets common to every capture register's clock path, latest first
     set chains [lmap iterm $captures {clock_chain $iterm}]

@@ -179,6 +179,8 @@ foreach {clock patterns} $ports {
   set middle_of [dict create]
   set first ""
   set last ""
+  set first_sink ""
+  set last_sink ""
   set macros {}
   foreach sink $sinks {
     lassign $sink name is_macro
@@ -189,8 +191,14 @@ foreach {clock patterns} $ports {
     dict set middle_of [string map {\\ {}} [file dirname $name]] $middle
     set latest [expr {max($latest, $late)}]
     set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+    if {$first_sink eq "" || $middle < [lindex $first_sink 0]} {
+      set first_sink [list $middle $name]
+    }
+    if {$last_sink eq "" || $middle > [lindex $last_sink 0]} {
+      set last_sink [list $middle $name]
+    }
     if {$is_macro} {
-      lappend macros $middle
+      lappend macros [list $middle $name]
       continue
     }
     set register_sum [expr {$register_sum + $middle}]
@@ -204,16 +212,19 @@ foreach {clock patterns} $ports {
   }
   set mean [expr {$register_sum / $registers}]
 
-  # Skew is taken over the registers. The SRAM clocks are early on purpose
-  # by the macros' own clock delay, and are listed against the mean.
-  set skew [expr {[lindex $last 0] - [lindex $first 0]}]
+  # Skew is taken over every sink, register and SRAM clock pins alike
+  set skew [expr {[lindex $last_sink 0] - [lindex $first_sink 0]}]
+  set register_skew [expr {[lindex $last 0] - [lindex $first 0]}]
   puts [format "%-9s %6d sinks  insertion %.3f ns (earliest %.3f)  skew %.3f ns  mean %.3f ns" \
     $clock [llength $sinks] $latest $earliest $skew $mean]
+  puts [format "  earliest sink     %.3f ns %s" {*}$first_sink]
+  puts [format "  latest sink       %.3f ns %s" {*}$last_sink]
+  puts [format "  registers alone   %.3f ns skew, %.3f to %.3f ns" $register_skew [lindex $first 0] [lindex $last 0]]
   puts [format "  earliest register %.3f ns %s" {*}$first]
   puts [format "  latest register   %.3f ns %s" {*}$last]
-  if {[llength $macros] > 0} {
-    puts [format "  %d SRAM clocks, %+.3f to %+.3f ns from the mean" [llength $macros] \
-      [expr {[tcl::mathfunc::min {*}$macros] - $mean}] [expr {[tcl::mathfunc::max {*}$macros] - $mean}]]
+  foreach macro [lsort -real -index 0 $macros] {
+    puts [format "  SRAM clock        %.3f ns, %+.3f ns from the mean, %s" [lindex $macro 0] \
+      [expr {[lindex $macro 0] - $mean}] [lindex $macro 1]]
   }
   if {$clock eq "core_clk"} {
     if {$latest > $insertion_limit} {
