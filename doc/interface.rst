@@ -23,7 +23,10 @@ The block has two clock domains. The sample stream and the result stream
 run on ``core_clk``, and the register port runs on ``host_clk``, which is
 asynchronous to it (block specification, section 3.1). Every functional
 output is driven from a register. Inputs are sampled and outputs change at
-the rising edge of their clock. The ports are listed below, with the value
+the rising edge of their clock. Cycle ``k`` of a clock begins at its rising
+edge ``k``. A transfer that edge ``k`` samples takes place in cycle
+``k - 1``, and a registered output that changes at edge ``k`` has its new
+value in cycle ``k``. The ports are listed below, with the value
 of each output while its domain is in reset.
 
 ==============  ===  =====  ==============  ======  ========  ===============================
@@ -81,7 +84,9 @@ Condition                                           ``smp_ready``
 ==================================================  ====================================================
 Core in reset                                       low
 ``CTRL.enable`` clear in the core copy              low from the second cycle after the core loads
-(``STATUS[1]`` reads 0)                             the set
+(``STATUS[1]`` reads 0)                             the set, and high again from the second cycle
+                                                    after a load that sets ``enable``, unless another
+                                                    condition holds
 All four segment slots busy and the current         low until a slot is released
 segment holds 4,096 samples
 A sample with a new tag taken while no slot is      low from the next cycle while the sample waits in the
@@ -154,11 +159,15 @@ cycle. In the acknowledge of a write ``reg_rdata`` carries no meaning.
 In the cycle after the acknowledge the host either presents its next access
 with ``reg_req`` still high, or lowers ``reg_req``. A request that is still
 high in that cycle is a new access. For a register that the host domain
-holds, ``reg_ack`` is high in the cycle after the one in which the request
-is presented, so accesses can follow each other every second cycle. A status
-or counter register is read through a snapshot taken in the core domain, and
-its acknowledge waits for that handshake, which takes a few cycles of each
-clock.
+holds, and for an address that is not listed, ``reg_ack`` is high in the
+cycle after the one in which the request is presented, so accesses can
+follow each other every second cycle. A write takes effect at the edge at
+which the block raises ``reg_ack``. A status or counter register is read
+through a snapshot taken in the core domain, and ``reg_ack`` rises at most
+five ``host_clk`` cycles and four ``core_clk`` cycles after the start of
+the cycle in which the request is presented. Here and below, each crossing
+takes three cycles of the receiving clock at most: two synchronizer stages,
+and one more edge where the signal changes close to an edge.
 
 ``reg_irq`` is high while any bit of ``IRQ_STAT`` is set whose bit in
 ``IRQ_EN`` is set. It follows them one ``host_clk`` cycle later.
@@ -240,11 +249,16 @@ sections 4.3 and 4.6. ``CTRL``, ``CORR_CFG``, ``LANE_CFG`` and ``LOCK_CFG``
 form one set, which the host domain holds. A write to any of them, whatever
 its value, starts a transfer of the whole set to the core, which loads every
 field in one ``core_clk`` cycle. The new values apply from that cycle, to
-segments and bursts in progress as well.
+segments and bursts in progress as well. The load cycle begins at most one
+``host_clk`` cycle and three ``core_clk`` cycles after the acknowledge of
+the write, while the core end of the crossing is out of reset.
 
 An event sets its ``IRQ_STAT`` bit whatever ``IRQ_EN`` holds. The events
-reach the host domain through a handshake, a few cycles of each clock after
-they occur. Events that occur while a handshake is in flight are collected
+reach the host domain through a handshake. The bit is set at most one
+``core_clk`` cycle and four ``host_clk`` cycles after the cycle in which
+the event is counted, or
+four ``core_clk`` cycles and eight ``host_clk`` cycles when it waits for a
+handshake in flight. Events that occur while a handshake is in flight are collected
 and set with the next one, so none is lost while both domains are out of
 reset.
 
@@ -255,7 +269,9 @@ The core-domain registers are listed below. Every counter is 32 bits wide,
 wraps, and is cleared by the core reset and by a counter clear (section
 5.4). Each event is counted in one ``core_clk`` cycle, the cycle of its
 increment. A record counts in ``REC_SENT`` in the cycle after the transfer
-of its last word.
+of its last word. ``SEGMENTS`` counts a segment in the cycle after its first
+sample is taken or leaves the skid register, and ``EARLY_ENDS`` in the cycle
+after the transfer of the sample with the new tag.
 
 ===========  ==============================================================
 Register     Content
@@ -288,7 +304,8 @@ every write to the set, it starts a configuration transfer (section 5.2),
 and the request rides on that transfer as one more held bit of the set. The
 host domain holds the request from the write until the host has received
 the acknowledge of a transfer that carried it, and ``CTRL.clear_pending``
-reads 1 for that time and 0 after. ``CTRL.clear`` always reads 0, so a
+reads 1 for that time and 0 after. It falls at most one ``core_clk`` cycle
+and four ``host_clk`` cycles after the load cycle. ``CTRL.clear`` always reads 0, so a
 read-modify-write of ``CTRL`` does not ask for a second clear. A write to
 ``CTRL`` with bit 1 clear neither asks for a clear nor withdraws one that
 is held, and writes that ask while one is held merge with it into one

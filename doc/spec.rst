@@ -120,7 +120,10 @@ marked ended after its 1,024th word.
 
 A slot is busy from its first sample until it is released. A slot is released
 when the correlator has finished its segment and no candidate of that slot
-is queued or open. The writer takes the free slot with the lowest index.
+is queued or open. It is free for a new segment at most 24 cycles after the
+transfer of its segment's last sample, or of the sample with the new tag,
+and at most 2 cycles after ``pk_close`` of its last candidate, whichever is
+later. The writer takes the free slot with the lowest index.
 A sample that starts a new segment by a tag change while no slot is free is
 held in a one-sample skid register. ``smp_ready`` follows the interface
 document, section 2.
@@ -187,6 +190,11 @@ them. A peak outside that range is discarded and not counted.
 At most 64 candidates are queued per segment; further ones are counted and
 dropped. When the last pending peak of a segment has been emitted, the
 correlator reports the segment finished.
+
+Sidelobes of a burst's training sequence can pass both tests and leave
+records; the block sets no false-alarm rate. A burst that starts one AIS
+slot (1,024 samples) after a louder one can be missed, and the block sets
+no dynamic range between bursts.
 
 The candidate record is 64 bits.
 
@@ -355,7 +363,7 @@ The ring in the two 512x32 SRAMs holds 32 record slots of 32 words; slot
 31``. A slot is reserved at open, in opening order, and no context is opened
 while all slots are reserved. A slot is drained once its record is
 complete, in the order of reservation, and the slot of a discarded record is
-freed without output. Ring writes take priority over the drain read.
+freed without output when the drain reaches it. Ring writes take priority over the drain read.
 
 5. Throughput
 =============
@@ -367,7 +375,10 @@ required. Sample bank demand is one write every four cycles and one read per
 issue, 2.25 accesses a cycle against 8 banks.
 
 In the sustained run at one sample a cycle, late prefetches cost fewer issue
-bubbles than there are queued candidates.
+bubbles than there are queued candidates. The sustained run uses
+``CORR_CFG`` 0x01000E0F, ``LANE_CFG`` 0x01751483 and ``LOCK_CFG``
+0x00280000. One sample a cycle is sustained for segments of 8 samples or
+more.
 
 The bench's sustained run prints ``FIGURE segment_cycles N``, the mean number
 of cycles between the first accepted samples of consecutive segments, and
