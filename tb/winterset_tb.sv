@@ -1957,6 +1957,361 @@ module winterset_tb;
   endtask
 
   // ==========================================================================
+  // Built streams
+  // ==========================================================================
+
+  // Streams are built behind the loaded case from its 4,096-sample segments
+  // and from short segments, each with a tag of its own, so that the case's
+  // records are expected in the case's order.
+  localparam int DRAIN_IDLE  = 10000;
+  localparam int SPARE_FIRST = SAMPLE_MAX - 3 * SEGMENT_SIZE;
+
+  int          built_first = 0;
+  int          built_next  = 0;
+  int          built_total = 0;
+  logic [11:0] built_tag   [0:SEGMENT_MAX-1];
+
+  task automatic build_start();
+    built_first = sample_total;
+    built_next  = sample_total;
+    built_total = 0;
+  endtask
+
+  task automatic add_samples(input int first, input int count, input logic [11:0] tag);
+    for (int i = 0; i < count; i++) begin
+      stim_mem[built_next + i] = {tag, stim_mem[first + i][15:0]};
+    end
+    built_next = built_next + count;
+    built_tag[built_total] = tag;
+    built_total = built_total + 1;
+  endtask
+
+  task automatic add_zeros(input int count, input logic [11:0] tag);
+    for (int i = 0; i < count; i++) begin
+      stim_mem[built_next + i] = {tag, 16'h0};
+    end
+    built_next = built_next + count;
+    built_tag[built_total] = tag;
+    built_total = built_total + 1;
+  endtask
+
+  task automatic add_case_segment(input int segment);
+    add_samples(segment_first[segment], SEGMENT_SIZE, stim_mem[segment_first[segment]][27:16]);
+  endtask
+
+  function automatic int built_segment(input logic [11:0] tag);
+    for (int k = 0; k < built_total; k++) begin
+      if (built_tag[k] == tag) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int case_words(input int segments);
+    int records;
+    records = 0;
+    for (int s = 0; s < segments; s++) begin
+      records = records + segment_records[s];
+    end
+    return records * RECORD_WORDS;
+  endfunction
+
+  // Fresh core with the case configuration, and res_ready low
+  task automatic start_built(input int last, input int words);
+    reg_write_word(ADDR_CTRL, 32'h0);
+    wait_running(1'b0, "before a built stream");
+    step_off_edge();
+    pulse_resets(1, RESET_MIN_NS);
+    watchdog_cycles = core_cycle + 8 * (built_next - built_first) + 200000;
+    ready_mode = 1;
+    start_streams(last, words);
+    feed_next = built_first;
+    stall_watch = 1'b0;
+    configure();
+  endtask
+
+  // Bounded wait until a sample of the built stream has been taken
+  task automatic wait_built(input int samples, input string what, output bit reached);
+    int budget;
+    budget = 4 * (samples - built_first) + 20000;
+    while (feed_next < samples && budget > 0) begin
+      @(posedge core_clk);
+      budget = budget - 1;
+    end
+    reached = feed_next >= samples;
+    if (!reached) begin
+      error($sformatf("%s: feed stopped at sample %0d, short of sample %0d, smp_ready %b",
+                      what, feed_next - built_first, samples - built_first, smp_ready));
+    end
+  endtask
+
+  // Header tags against segment order, named by segment of the built stream
+  bit order_watch = 1'b0;
+  int order_word  = 0;
+
+  always @(posedge core_clk) begin
+    if (order_watch && core_rst_n === 1'b1 && res_valid === 1'b1 && res_ready === 1'b1) begin
+      if (order_word % RECORD_WORDS == 0 && order_word < word_limit
+          && res_data[23:12] !== expect_mem[order_word][23:12]) begin
+        error($sformatf("record %0d is from segment %0d (tag 0x%03x) while segment %0d (tag 0x%03x) has records left: records out of segment order",
+                        order_word / RECORD_WORDS, built_segment(res_data[23:12]), res_data[23:12],
+                        built_segment(expect_mem[order_word][23:12]), expect_mem[order_word][23:12]));
+      end
+      order_word = order_word + 1;
+    end
+  end
+
+  task automatic report_hang(input string what, input int idle);
+    logic [31:0] status;
+    logic [31:0] queued;
+    logic [31:0] sent;
+    reg_read_word(ADDR_STATUS, status);
+    reg_read_word(ADDR_CAND_QUEUED, queued);
+    reg_read_word(ADDR_REC_SENT, sent);
+    error($sformatf("%s: no sample or result word moved for %0d cycles with res_ready high, %0d of %0d records and %0d of %0d samples in, smp_ready %b, res_valid %b, STATUS 0x%08x, CAND_QUEUED %0d, REC_SENT %0d",
+                    what, idle, word_done / RECORD_WORDS, word_limit / RECORD_WORDS,
+                    feed_next - built_first, feed_end - built_first, smp_ready, res_valid,
+                    status, queued, sent));
+  endtask
+
+  // A context closes about 2,300 cycles after it opens, so while work is
+  // left and res_ready is high a sample or a word moves well inside
+  // DRAIN_IDLE cycles.
+  task automatic drain_built(input string what, output bit drained);
+    int idle;
+    int samples;
+    int words;
+    order_word = 0;
+    order_watch = 1'b1;
+    ready_mode = 0;
+    idle = 0;
+    samples = feed_next;
+    words = word_done;
+    while ((feed_next < feed_end || word_done < word_limit) && idle < DRAIN_IDLE) begin
+      @(posedge core_clk);
+      if (feed_next != samples || word_done != words) begin
+        samples = feed_next;
+        words = word_done;
+        idle = 0;
+      end else begin
+        idle = idle + 1;
+      end
+    end
+    drained = idle < DRAIN_IDLE;
+    if (!drained) begin
+      report_hang(what, idle);
+    end else begin
+      wait_quiet(400);
+    end
+    order_watch = 1'b0;
+    repeat (SNAPSHOT_WAIT) @(posedge host_clk);
+  endtask
+
+  task automatic check_records(input string what);
+    if (word_done != word_limit || extra_words != 0 || mismatches != 0) begin
+      error($sformatf("%s: %0d records, %0d extra words and %0d mismatches against %0d records of the model",
+                      what, record_done, extra_words, mismatches, word_limit / RECORD_WORDS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Segment order with the ring full
+  // ==========================================================================
+
+  // Five short segments, workload segments 0 and 1, between short ones, and
+  // workload segments 2 to 5, with res_ready low until the feed stops. The
+  // ring then holds the first 32 contexts of workload segment 0, 26 records
+  // and 6 discards, so its slot keeps queued candidates, and all four slots
+  // hold segments whose numbers lie four or more apart.
+  task automatic segment_order(input int between, input string what);
+    logic [31:0] status;
+    bit          reached;
+    bit          drained;
+    int          stop_first;
+    int          start;
+    start = errors;
+
+    // Stream
+    build_start();
+    for (int k = 0; k < 5; k++) begin
+      add_zeros(2 + k % 3, 12'hA00 + 12'(built_total));
+    end
+    add_case_segment(0);
+    add_case_segment(1);
+    for (int k = 0; k < between; k++) begin
+      add_zeros(3 + k % 2, 12'hA00 + 12'(built_total));
+    end
+    add_case_segment(2);
+    add_case_segment(3);
+    stop_first = built_next;
+    for (int s = 4; s < segment_total; s++) begin
+      add_case_segment(s);
+    end
+    $display("%s: short segments 0 to 4, workload in segments 5, 6 and %0d to %0d, res_ready low",
+             what, 7 + between, built_total - 1);
+    start_built(built_next, word_total);
+
+    // Feed stopped with four slots busy
+    wait_built(stop_first, what, reached);
+    repeat (200) @(posedge core_clk);
+    reg_read_word(ADDR_STATUS, status);
+    if (feed_next != stop_first || status[5:2] !== 4'hF || word_done != 0) begin
+      error($sformatf("%s: with res_ready low the feed stopped at sample %0d, STATUS 0x%08x, expected sample %0d and four busy slots",
+                      what, feed_next - built_first, status, stop_first - built_first));
+    end
+
+    // Rest with res_ready high
+    drain_built(what, drained);
+    if (!drained) begin
+      return;
+    end
+    check_records(what);
+    expect_reg(ADDR_SEGMENTS,    32'(built_total),  '1, what);
+    expect_reg(ADDR_EARLY_ENDS,  32'(5 + between),  '1, what);
+    for (int i = 2; i < 7; i++) begin
+      expect_reg(ADDR_SEGMENTS + 8'(i), counter_mem[i], '1, what);
+    end
+    expect_reg(ADDR_STATUS, 32'h2, 32'h3F, what);
+    phase_result($sformatf("%s: %0d records bit-exact in segment order", what, record_done), start);
+  endtask
+
+  // ==========================================================================
+  // Early end into the skid register
+  // ==========================================================================
+
+  // Workload segments 0 to 2 hold three slots with res_ready low, as in the
+  // segment order test. A segment cut short in the fourth slot must then be
+  // ended at once, even though the sample with the new tag has to wait in
+  // the skid register.
+  //
+  // The correlator ends a segment within its own pipeline, a few dozen
+  // cycles, plus one cycle for each of at most eight flushed peaks, and the
+  // release and the writer add a few registers. SKID_LIMIT leaves a wide
+  // margin over that.
+  localparam int SKID_LIMIT = 300;
+
+  // Model counts of workload segments 0 to 2, and of 739 samples of the iso
+  // case's segment 1 from sample 530: five candidates during the segment
+  // and one, its burst at position 570, flushed at the end
+  localparam int SKID_QUEUED    = 112;
+  localparam int SKID_FLAG      = 14;
+  localparam int WINDOW_FIRST   = SEGMENT_SIZE + 530;
+  localparam int WINDOW_SAMPLES = 739;
+  localparam int WINDOW_QUEUED  = 5;
+  localparam int WINDOW_FLUSHED = 1;
+
+  task automatic build_skid_stream(input bit window);
+    build_start();
+    for (int s = 0; s < 3; s++) begin
+      add_case_segment(s);
+    end
+    if (window) begin
+      add_samples(SPARE_FIRST + WINDOW_FIRST, WINDOW_SAMPLES, 12'hB02);
+    end else begin
+      add_zeros(WINDOW_SAMPLES, 12'hB00);
+    end
+    add_zeros(50, 12'hB01);
+  endtask
+
+  task automatic early_end_skid();
+    string what;
+    bit    reached;
+    bit    drained;
+    int    next_first;
+    int    taken;
+    int    started;
+    int    start;
+    what = "early: segment cut short with no free slot";
+    start = errors;
+    load_case("workload");
+    build_skid_stream(1'b0);
+    next_first = built_next - 50;
+    $display("early: workload segments 0 to 2, then %0d and 50 zero samples, res_ready low", WINDOW_SAMPLES);
+    start_built(built_next, case_words(3));
+
+    // First sample of the 50 waits
+    wait_built(next_first + 1, what, reached);
+    taken = take_cycle;
+    @(posedge core_clk);
+    if (!reached || smp_ready !== 1'b0) begin
+      error($sformatf("early: the first of the 50 zero samples did not wait in the skid register (smp_ready %b)", smp_ready));
+    end
+
+    // It starts its segment with res_ready still low
+    started = 0;
+    while (started == 0 && core_cycle - taken <= SKID_LIMIT) begin
+      @(posedge core_clk);
+      if (feed_next > next_first + 1) begin
+        started = take_cycle;
+      end
+    end
+    if (started == 0 || word_done != 0) begin
+      error($sformatf("early: the sample that cut a segment of %0d zero samples short waited over %0d cycles in the skid register, with res_ready low and the other three slots full (smp_ready %b, %0d words moved)",
+                      WINDOW_SAMPLES, SKID_LIMIT, smp_ready, word_done));
+    end else begin
+      $display("early: the sample in the skid register started its segment %0d cycles after it was taken",
+               started - taken);
+    end
+
+    // Rest with res_ready high
+    drain_built(what, drained);
+    if (!drained) begin
+      return;
+    end
+    check_records(what);
+    expect_reg(ADDR_SEGMENTS,    32'd5,                             '1, what);
+    expect_reg(ADDR_EARLY_ENDS,  32'd1,                             '1, what);
+    expect_reg(ADDR_CAND_QUEUED, 32'(SKID_QUEUED),                  '1, what);
+    expect_reg(ADDR_CAND_DROP,   32'd0,                             '1, what);
+    expect_reg(ADDR_REC_SENT,    32'(case_words(3) / RECORD_WORDS), '1, what);
+    expect_reg(ADDR_REC_FLAG,    32'(SKID_FLAG),                    '1, what);
+    expect_reg(ADDR_REC_LOCK,    32'd0,                             '1, what);
+    phase_result($sformatf("early: segment cut short by a sample in the skid register, %0d records bit-exact",
+                           record_done), start);
+  endtask
+
+  // The same with a burst in the cut segment whose peak is still pending
+  // at its end. The flush must queue it at the tag change, while no slot
+  // can be released. Its records are not known to the bench, so the stream
+  // is left there.
+  task automatic early_end_flush();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] status;
+    bit          reached;
+    int          next_first;
+    int          start;
+    start = errors;
+    $readmemh({case_root, "/iso/stim.hex"}, stim_mem, SPARE_FIRST);
+    build_skid_stream(1'b1);
+    next_first = built_next - 50;
+    start_built(next_first, case_words(3));
+
+    // Cut segment in, before the tag change
+    wait_built(next_first, "early: pending peak", reached);
+    repeat (200) @(posedge core_clk);
+    reg_read_word(ADDR_CAND_QUEUED, earlier);
+    if (earlier != SKID_QUEUED + WINDOW_QUEUED) begin
+      error($sformatf("early: CAND_QUEUED %0d before the tag change, the model has %0d", earlier,
+                      SKID_QUEUED + WINDOW_QUEUED));
+    end
+
+    // Tag change
+    feed_end = next_first + 1;
+    wait_built(next_first + 1, "early: pending peak", reached);
+    repeat (SKID_LIMIT) @(posedge core_clk);
+    reg_read_word(ADDR_CAND_QUEUED, later);
+    reg_read_word(ADDR_STATUS, status);
+    if (later != earlier + WINDOW_FLUSHED || status[5:2] !== 4'hF) begin
+      error($sformatf("early: CAND_QUEUED %0d before the tag change and %0d %0d cycles after it, STATUS 0x%08x: the pending peak of the segment cut short was not queued at the tag change while all four slots stayed busy",
+                      earlier, later, SKID_LIMIT, status));
+    end
+    monitor_on = 1'b0;
+    phase_result("early: pending peak of a segment cut short queued at the tag change", start);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -2124,6 +2479,10 @@ module winterset_tb;
     if (data == 0) begin
       error("BUBBLES is zero after the long pauses");
     end
+
+    // Four busy slots waiting on the ring
+    segment_order(2, "gaps: segments four apart");
+    segment_order(3, "gaps: segments five apart");
   endtask
 
   task automatic test_backpressure();
@@ -2184,6 +2543,10 @@ module winterset_tb;
     progress_cycle = core_cycle;
     stall_watch = 1'b1;
     finish_case("early");
+
+    // Segment cut short while the other slots wait on the ring
+    early_end_skid();
+    early_end_flush();
   endtask
 
   // Middle of the first record, or half the samples
