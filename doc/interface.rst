@@ -6,10 +6,14 @@
 Winterset-BSD interfaces
 =========================
 
-This document describes release 2.0, whose ``ID`` reads 0x57530002 as in
-release 1.2, because the function and register map are release 1.2's. Release
-2.0 comes in two grades, ``core_clk`` at 8.0 ns (125 MHz) and at 7.5 ns
-(133 MHz), with the same ports, cycles, modes and port budgets in ns. Release
+This document describes release 2.1, whose ``ID`` reads 0x57530002 as in
+releases 1.2 and 2.0, because the register map is release 1.2's. Release
+2.1 keeps release 2.0's two grades, ``core_clk`` at 8.0 ns (125 MHz) and at
+7.5 ns (133 MHz), with the same ports, modes and port budgets in ns. It
+serves the slots in segment order wherever their segments lie, ends a
+segment at once when the sample with the new tag has to wait in the skid
+register, and takes each reset into the other clock domain at an edge of
+that domain's clock (section 6.1). Release
 1.2 added the counter clear (``CTRL.clear`` and ``CTRL.clear_pending``,
 section 5.4) and changed no port, clock, mode, timing budget or other
 register. ``ID`` 0x57530001 (releases 1.0 and 1.1) has no counter clear: its
@@ -222,7 +226,7 @@ listed read zero and ignore writes.
 ===========  =====  =============  ======  ==========  ==============================================
 Register     Bits   Field          Access  Reset       Meaning
 ===========  =====  =============  ======  ==========  ==============================================
-ID           31:0   id             RO      0x57530002  block identifier, releases 1.2, 2.0
+ID           31:0   id             RO      0x57530002  block identifier, releases 1.2 to 2.1
 CTRL         0      enable         RW      0           the core accepts samples
 CTRL         1      clear          WO      0           1 asks for a clear of every counter; reads 0
 CTRL         2      clear_pending  RO      0           a clear request is held and not yet acknowledged

@@ -317,3 +317,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,838,498 cells, 60.64% routed; DEF and hand-off views equal to release-2.0's
      - release-2.0b.rst
+   * - skew-01
+     - bd83578
+     - routed at 7.5 ns with the release 2.1 RTL; skew over every sink 0.477 ns (registers alone 0.388 ns), insertion 2.928 ns; timing and logic checks of the sign-off passed
+     - +0.173 at 7.5 ns
+     - 0
+     - +0.049
+     -
+     -
+     -
+     - skew-01.rst
