@@ -597,6 +597,27 @@ module winterset_tb;
     end
   endtask
 
+  // Presents an access at the next falling edge and leaves reg_req high
+  // after the acknowledge, for accesses back to back. cycles counts the
+  // falling edges up to the one that sees reg_ack.
+  task automatic access_counted(input logic write, input logic [7:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output int cycles);
+    @(negedge host_clk);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    cycles    = 0;
+    do begin
+      @(negedge host_clk);
+      cycles = cycles + 1;
+    end while (reg_ack !== 1'b1 && cycles < ACK_LIMIT);
+    rdata = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      error($sformatf("no reg_ack for %s of 0x%02x", write ? "write" : "read", addr));
+    end
+  endtask
+
   task automatic expect_reg(input logic [7:0] addr, input logic [31:0] value, input logic [31:0] mask,
                             input string what);
     logic [31:0] data;
@@ -1957,6 +1978,49 @@ module winterset_tb;
   endtask
 
   // ==========================================================================
+  // Accesses during a transfer
+  // ==========================================================================
+
+  // Each access follows a write of CORR_CFG at once, so that it is presented
+  // while the transfer started by that write still runs. CORR_CFG keeps its
+  // value, and IRQ_EN takes a new one that the last read must return.
+  task automatic transfer_accesses();
+    logic        writes    [0:4];
+    logic [7:0]  addresses [0:4];
+    logic [31:0] values    [0:4];
+    logic [31:0] data;
+    int          cycles;
+    int          start;
+    start     = errors;
+    writes    = '{1'b1,                     1'b1,         1'b1,          1'b1,         1'b0};
+    addresses = '{ADDR_IRQ_EN,              8'h07,        ADDR_IRQ_STAT, ADDR_ID,      ADDR_IRQ_EN};
+    values    = '{mirror_irq_en ^ IRQ_MASK, 32'hFFFFFFFF, 32'h00000000,  32'hFFFFFFFF, 32'h00000000};
+
+    for (int i = 0; i < 5; i++) begin
+      access_counted(1'b1, ADDR_CORR_CFG, mirror_corr_cfg, data, cycles);
+      access_counted(writes[i], addresses[i], values[i], data, cycles);
+      if (cycles != 1) begin
+        if (writes[i]) begin
+          error($sformatf("write of 0x%08x to 0x%02x during a configuration transfer acknowledged after %0d host cycles, expected 1",
+                          values[i], addresses[i], cycles));
+        end else begin
+          error($sformatf("read of 0x%02x during a configuration transfer acknowledged after %0d host cycles, expected 1",
+                          addresses[i], cycles));
+        end
+      end
+      if (writes[i]) begin
+        note_write(addresses[i], values[i]);
+      end
+    end
+    host_idle();
+
+    if (data !== mirror_irq_en) begin
+      error($sformatf("IRQ_EN reads 0x%08x during a configuration transfer, expected 0x%08x", data, mirror_irq_en));
+    end
+    phase_result("regs: host-domain accesses acknowledged in the next cycle during a transfer", start);
+  endtask
+
+  // ==========================================================================
   // Built streams
   // ==========================================================================
 
@@ -3046,6 +3110,7 @@ module winterset_tb;
     check_defaults("host reset before test_mode");
     $display("regs: host reset overridden by test_mode");
     clear_fields();
+    transfer_accesses();
   endtask
 
   // ==========================================================================
