@@ -183,7 +183,7 @@ sign-off reads it.
 ==========
 
 The figures below are those of the routed design of the release run
-release-1.1b (die 3,060 um by 2,354 um), measured by ``make clock-report``
+release-2.1 (die 3,060 um by 2,354 um), measured by ``make clock-report``
 on the final DEF with each corner's extracted parasitics. They are the
 same in both modes, since the modes differ only in period and case
 analysis of the test pins.
@@ -191,30 +191,26 @@ analysis of the test pins.
 ==================================  ========  ========  ========  =========
 Figure (ns)                         Slow      Typical   Fast      Limit
 ==================================  ========  ========  ========  =========
-``core_clk`` insertion delay        2.939     1.821     1.224     3.0
-``core_clk`` register skew          0.438     0.258     0.190     0.6
-Trunk, pin to tap (late)            0.868     0.557     0.385     1.2
-Sample-port registers from mean     -0.184    -0.089    +0.048    0.3
-Result-port registers from mean     -0.056    -0.026    +0.014    0.3
-Earliest SRAM clock from mean       -0.101    -0.055    -0.023
-Latest SRAM clock from mean         +0.011    +0.028    +0.054
-``host_clk`` insertion delay        0.518     0.323     0.216
-Worst slew at a register clock pin  0.132     0.082     0.053
+``core_clk`` insertion delay        2.928     1.826     1.226     3.0
+``core_clk`` skew, every sink       0.477     0.279     0.173     0.6
+``core_clk`` skew, registers alone  0.388     0.217     0.144
+Trunk, pin to tap (late)            0.897     0.576     0.398     1.2
+Sample-port registers from mean     -0.133    -0.069    +0.036    0.3
+Result-port registers from mean     -0.063    -0.019    +0.019    0.3
+Earliest SRAM clock from mean       -0.255    -0.161    -0.093
+Latest SRAM clock from mean         -0.123    -0.071    -0.020
+``host_clk`` insertion delay        0.497     0.315     0.214
+Worst slew at a register clock pin  0.144     0.089     0.056
 ==================================  ========  ========  ========  =========
 
-The trunk takes 0.87 ns of its 1.2 ns. The gated trees reach up to
-1.48 ns below their gates' outputs (a sample window, from 1.28 ns to
-2.76 ns late, by a script over the routed database), over the 1.19 ns of
-section 1 at which they would raise nothing, and the free tree is padded
-to match, so the insertion delay is 0.06 ns under the limit and the skew
-0.16 ns under its own. The
-first candidate of release 1.1, whose gated trees planned skew for the
-data paths, had 2.898 ns and 0.534 ns, and release 1.0, whose gates were
-copied down to six registers, 2.264 ns and 0.298 ns. The SRAM clocks lie
-within 0.11 ns of the mean of the registers at every corner. The
-constraints set no clock-path slew limit, so the slew figures are reported
-only. The sign-off's own skew figure (``clock_skew_ns``) was 0.467 ns,
-under the 0.6 ns limit.
+The trunk takes 0.90 ns of its 1.2 ns, and the insertion delay is 0.07 ns
+under its limit. The earliest sink is an SRAM clock (bank 1), held by the
+floor of section 6, and the latest a context entry's register behind its
+gate, so the skew over every sink is 0.12 ns under its limit. Release
+2.0's clock report gave 0.568 ns over the registers and 1.060 ns over
+every sink (run skew-01). The constraints set no clock-path slew limit, so
+the slew figures are reported only. The sign-off's own skew figure
+(``clock_skew_ns``) was 0.404 ns.
 
 6. Early SRAM clocks
 ====================
@@ -249,7 +245,7 @@ left. For the banks the point is the channel root's feed, or a net between
 its pad cells, so the pad cells delay only the capture side. The result
 rings split inside the tap's tree.
 
-The offsets of the routed layout of run speed-01 (trial k) are listed
+The offsets of the routed layout of release run release-2.1 are listed
 below, from ``scripts/sram_clocks.tcl`` on the final DEF with each corner's
 extracted parasitics at 7.5 ns. The offset is the capture registers' late
 mean less the macro's late arrival. Both branches are late delays from the
@@ -260,35 +256,36 @@ library's.
 SRAM       Common point          Offset  SRAM     Capture  Read    Access  Setup
                                  (ns)    branch   branch   slack
 =========  ====================  ======  =======  =======  ======  ======  =====
-bank 0     channel 0, pad 1      0.522   0.421    0.936    0.585   6.780   0.321
-bank 1     channel 0, pad 1      0.517   0.426    0.933    0.577   6.780   0.321
-bank 2     spine, channel 1      0.512   0.878    1.371    0.525   6.776   0.320
-bank 3     spine, channel 1      0.490   0.901    1.370    0.504   6.774   0.320
-bank 4     channel 2, pad 0      0.529   0.543    1.061    0.572   6.782   0.322
-bank 5     channel 2, pad 0      0.531   0.541    1.060    0.574   6.782   0.322
-bank 6     channel 3, pad 0      0.509   0.449    0.952    0.567   6.783   0.322
-bank 7     channel 3, pad 0      0.516   0.441    0.952    0.582   6.777   0.321
-ring 0     tap tree, level 3     0.486   0.384    0.855    0.583   6.745   0.321
-ring 1     tap tree, level 3     0.530   0.396    0.919    0.634   6.741   0.320
+bank 0     channel 0, pad 4      0.259   0.422    0.668    0.339   6.780   0.323
+bank 1     channel 0, pad 3      0.343   0.532    0.865    0.405   6.782   0.323
+bank 2     channel 1, pad 3      0.245   0.563    0.792    0.315   6.778   0.320
+bank 3     channel 1, pad 3      0.254   0.556    0.794    0.327   6.776   0.319
+bank 4     channel 2 root        0.207   0.378    0.579    0.301   6.780   0.325
+bank 5     channel 2 root        0.203   0.382    0.583    0.298   6.782   0.325
+bank 6     channel 3, pad 1      0.234   0.550    0.779    0.314   6.780   0.320
+bank 7     channel 3, pad 1      0.250   0.536    0.779    0.332   6.777   0.320
+ring 0     tap tree, leaf 2      0.113   1.252    1.355    0.172   6.742   0.320
+ring 1     tap tree, level 7     0.259   0.239    0.474    0.392   6.737   0.320
 =========  ====================  ======  =======  =======  ======  ======  =====
 
-The routed offsets lie 0.01 ns to 0.11 ns above the tree stage's, which
-were 0.41 ns to 0.48 ns. Outside the common part each read sees the late
-derate on the SRAM branch and the early one on the capture branch, 5% of
-1.2 ns to 2.3 ns, or 0.06 ns to 0.11 ns, and the reads keep 0.50 ns to
-0.63 ns of slack. The banks of channel 1 split highest, at the spine,
-because no later point of their tree arrived early enough, and have the
-longest branches and the smallest slack.
+Every macro's target was the floor, so the offsets follow the capture
+registers' place against the latest register rather than the planned
+0.45 ns. Outside the common part each read sees the late derate on the
+SRAM branch and the early one on the capture branch, and the reads keep
+0.17 ns to 0.41 ns of slack at 7.5 ns, 0.5 ns more at 8.0 ns. Ring 0's
+branch leaves the tap's tree at a leaf net seven levels above its capture
+registers and is the longest, 1.25 ns through eight cells, so its offset
+and slack are the smallest.
 
-At the fast corner the offsets are 0.19 ns to 0.23 ns, since every delay
-scales down, and the reads have 4.80 ns to 4.82 ns of slack. The capture
-registers' hold slack is at least 1.98 ns.
+At the fast corner the offsets are 0.07 ns to 0.14 ns, since every delay
+scales down, and the reads have 4.67 ns to 4.75 ns of slack. The capture
+registers' hold slack is at least 2.09 ns.
 
 The earlier clock costs the SRAM inputs the same time on setup and gives
 it them on hold. At the slow corner the least setup slack into an SRAM
-input is 4.38 ns (ring 0, ``A_WEN``), and the least hold slack 0.26 ns
-(ring 1, ``A_DIN[29]``). At the fast corner they are 6.20 ns and 0.06 ns
-(ring 0, ``A_DIN[20]``).
+input is 5.17 ns (ring 1, ``A_WEN``), and the least hold slack 0.24 ns
+(ring 0, ``A_BM[29]``). At the fast corner they are 6.49 ns (ring 0,
+``A_MEN``) and 0.08 ns (bank 1, ``A_WEN``).
 
 7. Clock wire estimate
 ======================

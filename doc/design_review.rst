@@ -238,7 +238,7 @@ and their fix from the RTL of release 2.1.
      - medium
      - The clock report took the skew over the registers alone, 0.568 ns, while the SRAM clocks, early by up to 0.82 ns for the 133 MHz grade's reads, made the spread over every sink 1.060 ns.
      - Skew is taken over every sink. No SRAM clock comes before the latest register less 0.40 ns, and the column's spine and the SRAM branches route on Metal4 and Metal5, which the tree stage's estimate then prices (doc/clocking.rst, sections 3 and 6).
-     - ``make clock-report`` at every corner and mode (run skew-01: 0.477 ns over every sink at the slow corner); ``make sram-clocks`` for the reads at 7.5 ns
+     - ``make clock-report`` at every corner and mode (runs skew-01 and release-2.1: 0.477 ns over every sink at the slow corner); ``make sram-clocks`` for the reads at 7.5 ns
    * - RC-1
      - serious
      - A configuration write waits on a running transfer when ``core_rst_n`` falls. The host end of the handshake was cleared at once, so the write enable of the 32-bit register and the D input of ``reg_ack`` changed anywhere in the ``host_clk`` period: ``reg_ack`` could go metastable and the register take some bits of the write, which the core was then sent.

@@ -327,3 +327,13 @@ otherwise. Each run has a record in this folder.
      -
      -
      - skew-01.rst
+   * - release-2.1
+     - 75b49ca
+     - ``make signoff`` on a clean clone: SIGNOFF PASS winterset (8.0 ns, 29 passed), SIGNOFF OPEN winterset-133 (25 passed, open only on the ``backpressure`` run's pending rows); project checks passed; skew over every sink 0.477 ns
+     - +0.173 at 7.5 ns (+0.673 at 8.0 ns)
+     - 0
+     - +0.049
+     -
+     - 0
+     - 2,847,416 cells, 60.76% routed
+     - release-2.1.rst
