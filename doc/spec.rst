@@ -363,7 +363,8 @@ The ring in the two 512x32 SRAMs holds 32 record slots of 32 words; slot
 31``. A slot is reserved at open, in opening order, and no context is opened
 while all slots are reserved. A slot is drained once its record is
 complete, in the order of reservation, and the slot of a discarded record is
-freed without output when the drain reaches it. Ring writes take priority over the drain read.
+freed without output when the drain reaches it. Ring writes take priority
+over the drain read.
 
 5. Throughput
 =============
