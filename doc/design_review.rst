@@ -40,7 +40,7 @@ flow run that covers it. Bench runs are named by their ``+test=`` value.
    * - DR-4
      - high
      - A core reset alone leaves the host end of a crossing pending, and a write acknowledged in reset is lost.
-     - Either reset clears both ends, the host resends the whole configuration after either reset, and logic in reset is not acknowledged (spec 3.2).
+     - Either reset clears both ends of the configuration handshake (the snapshot and interrupt handshakes the host reset alone, RC-2 and RC-3), the host resends the whole configuration after either reset, and logic in reset is not acknowledged (interface specification, section 6).
      - ``core_reset``, ``host_reset``, ``resets``
    * - DR-5
      - high
