@@ -135,4 +135,5 @@ The sign-off figures of both configurations were written to
 ==========
 
 Power was computed at the typical corner only. The kit's extra DRC rules
-are left to a run of their own on this GDS (section 6 of the README).
+ran on this GDS in a run of their own after this one (run extra-drc-07:
+0 errors in all six decks).

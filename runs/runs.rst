@@ -337,3 +337,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,847,416 cells, 60.76% routed
      - release-2.1.rst
+   * - extra-drc-07
+     - 75b49ca
+     - the kit's extra DRC rules on release-2.1's GDS, ``--only drc`` with ``extra_rules = true``, alone: PASS, 5,852 s
+     -
+     -
+     -
+     -
+     - 0 in all six decks
+     -
+     - extra-drc-07.rst
