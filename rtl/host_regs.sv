@@ -13,6 +13,9 @@ module host_regs
   input  logic                  core_clk,
   input  logic                  core_rst_n,
   input  logic                  host_rst_core_n,
+  input  logic                  core_rst_edge_n,
+  input  logic                  core_rst_seen_n,
+  input  logic                  host_rst_seen_n,
 
   input  logic                  reg_req,
   output logic                  reg_ack,
@@ -48,12 +51,16 @@ module host_regs
   input  logic [LANES*(LANES+1)-1:0] byp_hit
 );
 
-  // Both ends of the configuration crossing are cleared by either reset
+  // Both ends of the configuration crossing are cleared by either reset.
+  // The core's outgoing values are held by registers that either reset
+  // clears at a core_clk edge.
   logic host_cross_rst_n;
   logic core_cross_rst_n;
+  logic core_send_rst_n;
 
   assign host_cross_rst_n = host_rst_n & core_rst_host_n;
   assign core_cross_rst_n = core_rst_n & host_rst_core_n;
+  assign core_send_rst_n  = core_rst_edge_n & host_rst_core_n;
 
   logic                  cfg_req;
   logic                  cfg_ack;
@@ -105,6 +112,9 @@ module host_regs
     .rst_n          (core_rst_n),
     .host_rst_n     (host_rst_core_n),
     .cross_rst_n    (core_cross_rst_n),
+    .send_rst_n     (core_send_rst_n),
+    .core_seen_n    (core_rst_seen_n),
+    .host_seen_n    (host_rst_seen_n),
     .cfg_req        (cfg_req),
     .cfg_enable     (cfg_enable),
     .cfg_corr       (cfg_corr),

@@ -12,6 +12,9 @@ module reg_core
   input  logic                  rst_n,
   input  logic                  host_rst_n,
   input  logic                  cross_rst_n,
+  input  logic                  send_rst_n,
+  input  logic                  core_seen_n,
+  input  logic                  host_seen_n,
 
   input  logic                  cfg_req,
   input  logic                  cfg_enable,
@@ -66,6 +69,13 @@ module reg_core
   // and interrupt handshakes are cleared by the host reset alone, so that
   // the core reset, which the host domain sees two host_clk edges late,
   // never changes the data that the host may be taking.
+  //
+  // A reset changes the registers that it clears at any point of a clock
+  // period, so a register that it leaves running never takes them
+  // directly. They are taken into a stage first, and passed on two edges
+  // later only if the first core edge after the stage has not seen the
+  // reset. A stage taken as the pin falls can hold a torn value, which is
+  // never passed on.
 
   logic cfg_req_sync;
   logic snap_req_sync;
@@ -97,11 +107,43 @@ module reg_core
   // ==========================================================================
 
   // The copy is cleared by the core reset only. The host set, the clear
-  // request included, is stable from the request toggle until the
-  // acknowledge returns.
-  logic cfg_load;
+  // request included, is stable from one host_clk cycle before the request
+  // toggle until the acknowledge returns, unless the host reset clears it.
+  // Two stages follow the set while no transfer is seen, so a load takes
+  // the set as it was on the edge before the toggle was synchronized.
+  typedef struct packed {
+    logic                  enable;
+    logic [REG_DATA_W-1:0] corr;
+    logic [REG_DATA_W-1:0] lane;
+    logic [REG_DATA_W-1:0] lock;
+    logic                  clear;
+  } cfg_set_t;
 
-  assign cfg_load = cfg_req_sync ^ cfg_ack;
+  localparam cfg_set_t CFG_SET_RESET = '{
+    enable: 1'b0,
+    corr:   CORR_CFG_RESET,
+    lane:   LANE_CFG_RESET,
+    lock:   LOCK_CFG_RESET,
+    clear:  1'b0
+  };
+
+  logic     cfg_pending;
+  logic     cfg_load;
+  cfg_set_t cfg_first_q;
+  cfg_set_t cfg_stage_q;
+
+  assign cfg_pending = cfg_req_sync ^ cfg_ack;
+  assign cfg_load    = cfg_pending & host_seen_n;
+
+  always_ff @(posedge clk or negedge cross_rst_n) begin
+    if (!cross_rst_n) begin
+      cfg_first_q <= CFG_SET_RESET;
+      cfg_stage_q <= CFG_SET_RESET;
+    end else if (!cfg_pending) begin
+      cfg_first_q <= '{cfg_enable, cfg_corr, cfg_lane, cfg_lock, cfg_clear};
+      cfg_stage_q <= cfg_first_q;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,19 +161,19 @@ module reg_core
       lock_min     <= LOCK_CFG_RESET[10:0];
       lock_start   <= LOCK_CFG_RESET[23:16];
     end else if (cfg_load) begin
-      run          <= cfg_enable;
-      thresh       <= cfg_corr[7:0];
-      flag_share   <= cfg_corr[13:8];
-      floor_init   <= cfg_corr[31:16];
-      kp           <= cfg_lane[3:0];
-      ki           <= cfg_lane[7:4];
-      kt           <= cfg_lane[11:8];
-      kp_acq       <= cfg_lane[15:12];
-      ki_acq       <= cfg_lane[19:16];
-      rel_shift    <= cfg_lane[23:20];
-      flag_max_err <= cfg_lane[27:24];
-      lock_min     <= cfg_lock[10:0];
-      lock_start   <= cfg_lock[23:16];
+      run          <= cfg_stage_q.enable;
+      thresh       <= cfg_stage_q.corr[7:0];
+      flag_share   <= cfg_stage_q.corr[13:8];
+      floor_init   <= cfg_stage_q.corr[31:16];
+      kp           <= cfg_stage_q.lane[3:0];
+      ki           <= cfg_stage_q.lane[7:4];
+      kt           <= cfg_stage_q.lane[11:8];
+      kp_acq       <= cfg_stage_q.lane[15:12];
+      ki_acq       <= cfg_stage_q.lane[19:16];
+      rel_shift    <= cfg_stage_q.lane[23:20];
+      flag_max_err <= cfg_stage_q.lane[27:24];
+      lock_min     <= cfg_stage_q.lock[10:0];
+      lock_start   <= cfg_stage_q.lock[23:16];
     end
   end
 
@@ -149,7 +191,7 @@ module reg_core
     if (!rst_n) begin
       clear_q <= 1'b0;
     end else begin
-      clear_q <= cfg_load & cfg_clear;
+      clear_q <= cfg_load & cfg_stage_q.clear;
     end
   end
 
@@ -239,8 +281,26 @@ module reg_core
   always_ff @(posedge clk or negedge cross_rst_n) begin
     if (!cross_rst_n) begin
       cfg_ack <= 1'b0;
-    end else begin
+    end else if (cfg_load) begin
       cfg_ack <= cfg_req_sync;
+    end
+  end
+
+  logic                  snap_take;
+  logic [1:0]            snap_wait_q;
+  logic [REG_DATA_W-1:0] snap_stage_q;
+
+  assign snap_take = (snap_req_sync != snap_ack) & ~(|snap_wait_q);
+
+  always_ff @(posedge clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
+      snap_wait_q  <= '0;
+      snap_stage_q <= '0;
+    end else begin
+      snap_wait_q <= {snap_wait_q[0], snap_take};
+      if (snap_take) begin
+        snap_stage_q <= snap_value;
+      end
     end
   end
 
@@ -248,11 +308,9 @@ module reg_core
     if (!host_rst_n) begin
       snap_ack  <= 1'b0;
       snap_data <= '0;
-    end else begin
-      if (snap_req_sync != snap_ack) begin
-        snap_ack  <= snap_req_sync;
-        snap_data <= snap_value;
-      end
+    end else if (snap_wait_q[1] && core_seen_n) begin
+      snap_ack  <= snap_req_sync;
+      snap_data <= snap_stage_q;
     end
   end
 
@@ -264,6 +322,9 @@ module reg_core
   logic [IRQ_W-1:0] irq_pend_q;
   logic [IRQ_W-1:0] irq_pend_next;
   logic             irq_idle;
+  logic             irq_take;
+  logic [1:0]       irq_wait_q;
+  logic [IRQ_W-1:0] irq_stage_q;
 
   always_comb begin
     irq_event                    = '0;
@@ -273,17 +334,22 @@ module reg_core
   end
 
   assign irq_pend_next = irq_pend_q | irq_event;
-  assign irq_idle      = irq_req == irq_ack_sync;
+  assign irq_idle      = (irq_req == irq_ack_sync) & ~(|irq_wait_q);
+  assign irq_take      = irq_idle & (irq_pend_next != '0);
 
   // Causes not yet sent are lost in either reset, while a sent set
   // finishes its handshake.
-  always_ff @(posedge clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
-      irq_pend_q <= '0;
-    end else if (irq_idle && irq_pend_next != '0) begin
-      irq_pend_q <= '0;
+  always_ff @(posedge clk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
+      irq_pend_q  <= '0;
+      irq_wait_q  <= '0;
+      irq_stage_q <= '0;
     end else begin
-      irq_pend_q <= irq_pend_next;
+      irq_pend_q <= irq_take ? '0 : irq_pend_next;
+      irq_wait_q <= {irq_wait_q[0], irq_take};
+      if (irq_take) begin
+        irq_stage_q <= irq_pend_next;
+      end
     end
   end
 
@@ -291,9 +357,9 @@ module reg_core
     if (!host_rst_n) begin
       irq_req  <= 1'b0;
       irq_bits <= '0;
-    end else if (irq_idle && irq_pend_next != '0) begin
+    end else if (irq_wait_q[1] && core_seen_n) begin
       irq_req  <= ~irq_req;
-      irq_bits <= irq_pend_next;
+      irq_bits <= irq_stage_q;
     end
   end
 

@@ -11,7 +11,10 @@ module reset_ctrl (
   output logic core_rst_sync_n,
   output logic host_rst_sync_n,
   output logic core_rst_host_n,
-  output logic host_rst_core_n
+  output logic host_rst_core_n,
+  output logic core_rst_edge_n,
+  output logic core_rst_seen_n,
+  output logic host_rst_seen_n
 );
 
   logic core_pin_n;
@@ -75,9 +78,32 @@ module reset_ctrl (
   assign core_in_host_n = core_host_q[2];
   assign host_in_core_n = host_core_q[2];
 
+  // Core reset at a core edge, for the registers that hold a value on its
+  // way to the host domain
+  logic [2:0] core_edge_q;
+
+  always_ff @(posedge core_clk or negedge core_pin_n) begin
+    if (!core_pin_n) begin
+      core_edge_q[0] <= 1'b0;
+    end else begin
+      core_edge_q[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_edge_q[2:1] <= core_edge_q[1:0];
+  end
+
   assign core_rst_sync_n = core_in_core_n | test_mode;
   assign host_rst_sync_n = host_in_host_n | test_mode;
   assign core_rst_host_n = core_in_host_n | test_mode;
   assign host_rst_core_n = host_in_core_n | test_mode;
+  assign core_rst_edge_n = core_edge_q[2] | test_mode;
+
+  // Each reset as the first core edge sees it. These are not reset nets:
+  // they stop a staged value from being passed on, one edge ahead of the
+  // reset itself, and have a whole core_clk cycle to settle.
+  assign core_rst_seen_n = core_edge_q[1] | test_mode;
+  assign host_rst_seen_n = host_core_q[1] | test_mode;
 
 endmodule

@@ -42,6 +42,9 @@ module winterset
   logic host_rst_sync_n;
   logic core_rst_host_n;
   logic host_rst_core_n;
+  logic core_rst_edge_n;
+  logic core_rst_seen_n;
+  logic host_rst_seen_n;
 
   reset_ctrl u_reset (
     .core_clk        (core_clk),
@@ -52,7 +55,10 @@ module winterset
     .core_rst_sync_n (rst_n),
     .host_rst_sync_n (host_rst_sync_n),
     .core_rst_host_n (core_rst_host_n),
-    .host_rst_core_n (host_rst_core_n)
+    .host_rst_core_n (host_rst_core_n),
+    .core_rst_edge_n (core_rst_edge_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .host_rst_seen_n (host_rst_seen_n)
   );
 
   // Scan chains are stitched after placement
@@ -435,6 +441,9 @@ module winterset
     .core_clk        (core_clk),
     .core_rst_n      (rst_n),
     .host_rst_core_n (host_rst_core_n),
+    .core_rst_edge_n (core_rst_edge_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .host_rst_seen_n (host_rst_seen_n),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
     .reg_write       (reg_write),

@@ -46,12 +46,12 @@ reason = "toggle request and acknowledge of the configuration transfer, the regi
 [[crossing]]
 scheme = "qualified"
 from   = ["u_host.u_bus.cfg_enable", "u_host.u_bus.cfg_lock", "u_host.u_bus.cfg_corr", "u_host.u_bus.cfg_lane", "u_host.u_bus.cfg_clear"]
-reason = "configuration and the held clear request, held by the host until the transfer is acknowledged; the core loads its copy and registers the request on the synchronized request toggle"
+reason = "configuration and the held clear request, held by the host from a host_clk cycle before the request toggle until the transfer is acknowledged; two core stages follow them while the synchronized toggle shows no transfer, and the core loads its copy and registers the request from the second on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_host.u_bus.snap_index"]
-to     = ["u_host.u_core.snap_data"]
+to     = ["u_host.u_core.snap_stage_q"]
 reason = "register index held by the host during a snapshot; the core samples on the synchronized snapshot request"
 
 [[crossing]]

@@ -36,6 +36,9 @@ module host_regs_tb;
   logic        host_rst_n;
   logic        core_rst_host_n;
   logic        host_rst_core_n;
+  logic        core_rst_edge_n;
+  logic        core_rst_seen_n;
+  logic        host_rst_seen_n;
 
   logic        run;
   logic [7:0]  thresh;
@@ -71,7 +74,10 @@ module host_regs_tb;
     .core_rst_sync_n (core_rst_n),
     .host_rst_sync_n (host_rst_n),
     .core_rst_host_n (core_rst_host_n),
-    .host_rst_core_n (host_rst_core_n)
+    .host_rst_core_n (host_rst_core_n),
+    .core_rst_edge_n (core_rst_edge_n),
+    .core_rst_seen_n (core_rst_seen_n),
+    .host_rst_seen_n (host_rst_seen_n)
   );
 
   host_regs #(.LANES(LANES)) dut (.*);
