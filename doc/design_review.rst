@@ -247,16 +247,60 @@ and their fix from the RTL of release 2.1.
    * - RC-2
      - serious
      - A counter or ``STATUS`` read completes as ``core_rst_n`` falls. Its acknowledge term fell with the host end's reset, and the snapshot data were cleared by the core reset while the host took them, so ``reg_ack`` and ``reg_rdata`` could go metastable or take a torn value.
-     - The acknowledge term follows the staged reset of RC-1. The snapshot handshake and its data are cleared by the host reset alone, so a core reset never changes data that the host may be taking; a read whose snapshot was taken before the host end saw the reset completes with it (interface specification, section 7).
+     - The acknowledge term follows the staged reset of RC-1. The snapshot handshake and its data are cleared by the host reset alone and take the counters only through the stage of RS-3, so a core reset never changes data that the host may be taking (interface specification, sections 6.1 and 7).
      - as RC-1
    * - RC-3
      - serious
      - After an odd number of interrupt handshakes a core reset cleared the synchronized request and the host's copy of it at once, and while their clears were skewed a ``host_clk`` edge could set ``IRQ_STAT`` and raise ``reg_irq`` with no event.
-     - The interrupt handshake is cleared by the host reset alone, so a core reset changes no register that ``IRQ_STAT`` is loaded from. Causes not yet sent are cleared by either reset.
+     - The interrupt handshake is cleared by the host reset alone and takes the causes only through the stage of RS-2, so a core reset changes no register that ``IRQ_STAT`` is loaded from. Causes not yet sent are cleared by either reset.
      - as RC-1
    * - RC-4
      - serious
      - After an odd number of transfers a host reset cleared the core's synchronized request and its acknowledge at once, and their skew, or a host reset in the load cycle, pulsed or cut the load of the core copy, which then held a mix of old and reset bits.
-     - The host reset reaches the core end through the staged reset of RC-1, so the load term changes only after a ``core_clk`` edge and the copy loads the whole set or none.
+     - The host reset reaches the core end through the staged reset of RC-1, so the load term changes only after a ``core_clk`` edge, and the copy takes the set through the stages of RS-1, so it loads the whole set or none.
      - as RC-1
 
+7. Release 2.2 review
+=====================
+
+The faults below were found in release 2.1, where a register that one
+reset leaves running took values that this reset clears at once. RS-1 is
+shown by the bench. RS-2 and RS-3 cannot be shown by a simulation without
+delays, because they need the pin to fall within a register's setup and
+hold window, so they were read from the RTL of release 2.1, and their fix
+from the RTL of release 2.2.
+
+Each fix follows one rule (interface specification, section 6.1). The
+value is taken into a stage, and passed on two ``core_clk`` edges later
+only if the edge between them has not seen the reset. That edge sees the
+reset through the second stage of its chain in ``rtl/reset_ctrl.sv``
+(``host_core_q[1]`` or ``core_edge_q[1]``), which takes the first stage's
+fall asynchronously and drives the load or send enable in the same cycle.
+It has one ``core_clk`` period less the enable's logic to settle, and the
+sign-off's ``slack`` times that path. A stage taken as the pin falls can
+hold a torn value, and it is never passed on, because the next edge sees
+the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RS-1
+     - serious
+     - A host reset falls while a configuration transfer is in the core's synchronizer. The host set was cleared at once, and the core's load term only at the second ``core_clk`` edge after the pin, so the copy loaded the reset values with ``enable`` clear and ``smp_ready`` fell while the host reset was low. In silicon a pin that falls at the load edge left a mix of the written set and the reset values in the copy, and in the clear register.
+     - Two stages follow the host set while no transfer is seen, so a load takes the set as it was on the edge before the request toggle was synchronized, and the core loads only if the edge before the load has not seen the host reset. The copy keeps the old set or takes the written one whole, and the clear rides on it (interface specification, sections 6.1 and 7).
+     - ``host_reset``: host resets that meet a transfer in the core's synchronizer, where ``smp_ready`` fell on release 2.1's RTL and stays high on release 2.2's; ECO-3 in the same run judges each clear against the first ``core_clk`` edge after the pin
+   * - RS-2
+     - serious
+     - A core reset falls at the edge at which a set of interrupt causes is sent. The request and its bits, which the core reset leaves running, took their enable and data from the pending causes and the event strobes, which it clears at once, so the request could toggle while some bits kept the set sent before, and ``IRQ_STAT`` could take bits of events that did not occur or lose some that did.
+     - The set is taken into a stage that either reset clears at a ``core_clk`` edge, and sent two edges later unless the core reset was seen between them. A set that is stopped is lost with the causes not yet sent (interface specification, section 6.2).
+     - reading of ``rtl/reg_core.sv`` and ``rtl/reset_ctrl.sv``; ``crossings`` finds the interrupt bits still qualified by the synchronized toggle; the bench runs ``core_reset``, ``resets`` and ``regs`` pass with the bounds of interface section 5.2; ``slack`` times the stage, the seen register and the send
+   * - RS-3
+     - serious
+     - A core reset falls at the edge at which a snapshot is taken. The snapshot data, which the core reset leaves running, took the counters and ``STATUS``, which it clears at once, so a read could return some bits of the count and some of zero.
+     - The snapshot is taken into a stage at the same edge as before and sent two edges later under the rule of RS-2. A snapshot that is stopped is taken again after the release, so a read returns a value from before the reset or one counted since the release (interface specification, section 7).
+     - as RS-2, and the ``backpressure`` run's snapshot calibration and clear sweeps, which place the snapshot edge (3 cycles after a read's first core edge, as in release 2.1) and pass

@@ -6,14 +6,10 @@
 Winterset-BSD interfaces
 =========================
 
-This document describes release 2.1, whose ``ID`` reads 0x57530002 as in
-releases 1.2 and 2.0, because the register map is release 1.2's. Release
-2.1 keeps release 2.0's two grades, ``core_clk`` at 8.0 ns (125 MHz) and at
-7.5 ns (133 MHz), with the same ports, modes and port budgets in ns. It
-serves the slots in segment order wherever their segments lie, ends a
-segment at once when the sample with the new tag has to wait in the skid
-register, and takes each reset into the other clock domain at an edge of
-that domain's clock (section 6.1). Release
+This document describes release 2.2, whose ``ID`` reads 0x57530002 as in
+releases 1.2 to 2.1, because the register map is release 1.2's. Release
+2.2 keeps release 2.0's two grades, ``core_clk`` at 8.0 ns (125 MHz) and at
+7.5 ns (133 MHz), with the same ports, modes and port budgets in ns. Release
 1.2 added the counter clear (``CTRL.clear`` and ``CTRL.clear_pending``,
 section 5.4) and changed no port, clock, mode, timing budget or other
 register. ``ID`` 0x57530001 (releases 1.0 and 1.1) has no counter clear: its
@@ -168,7 +164,7 @@ cycle after the one in which the request is presented, so accesses can
 follow each other every second cycle. A write takes effect at the edge at
 which the block raises ``reg_ack``. A status or counter register is read
 through a snapshot taken in the core domain, and ``reg_ack`` rises at most
-five ``host_clk`` cycles and four ``core_clk`` cycles after the start of
+five ``host_clk`` cycles and six ``core_clk`` cycles after the start of
 the cycle in which the request is presented. Here and below, each crossing
 takes three cycles of the receiving clock at most: two synchronizer stages,
 and one more edge where the signal changes close to an edge.
@@ -258,11 +254,10 @@ segments and bursts in progress as well. The load cycle begins at most one
 the write, while the core end of the crossing is out of reset.
 
 An event sets its ``IRQ_STAT`` bit whatever ``IRQ_EN`` holds. The events
-reach the host domain through a handshake. The bit is set at most one
-``core_clk`` cycle and four ``host_clk`` cycles after the cycle in which
-the event is counted, or
-four ``core_clk`` cycles and eight ``host_clk`` cycles when it waits for a
-handshake in flight. Events that occur while a handshake is in flight are collected
+reach the host domain through a handshake. The bit is set at most three
+``core_clk`` cycles and four ``host_clk`` cycles after the cycle in which
+the event is counted, or eight ``core_clk`` cycles and eight ``host_clk``
+cycles when it waits for a handshake in flight. Events that occur while a handshake is in flight are collected
 and set with the next one, so none is lost while both domains are out of
 reset.
 
@@ -384,6 +379,16 @@ Reset           Min. length  Assertion                           Release
 ==============  ===========  ==================================  ==================================
 
 Each edge count can be one more where the pin changes close to an edge.
+
+A value that crosses to a register that a reset leaves running is first
+taken into a stage, and passed on two ``core_clk`` edges later only if the
+edge between them has not seen the reset. These values are the
+configuration set, which the host reset clears, and a snapshot or a set of
+interrupt causes, which the core reset clears. The first ``core_clk`` edge
+after the pin falls sees the reset. A load of the set, a snapshot or a set
+of causes is therefore passed on at that edge at the latest, and always
+holds values from before the pin fell.
+
 The minimum length is four ``host_clk`` periods. The clocks need not run
 while a reset is low, but both must run for a release to complete. A
 clock that starts only after the release still clears its end of the
@@ -416,9 +421,12 @@ Core register of the clear request      cleared                                k
 ``reg_irq``
 Configuration handshake                 cleared at both ends                   cleared at both ends
 Snapshot and interrupt handshakes       kept, so a sent set of events or a     cleared at both ends
-                                        snapshot completes
-Interrupt events not yet in             lost, unless the core had sent         lost
-``IRQ_STAT``                            them before the reset
+                                        snapshot completes, and a snapshot
+                                        not yet sent is taken after the
+                                        release
+Interrupt events not yet in             lost, unless the core sent them by     lost
+``IRQ_STAT``                            the first ``core_clk`` edge after
+                                        the pin fell
 After the release                       the host domain sends the whole        the host domain sends the default
                                         set, and the core starts when it       set, which clears ``enable`` in the
                                         has arrived                            core, so ``smp_ready`` falls
@@ -477,9 +485,10 @@ gives the same results.
        acknowledged and carried as usual.
    * - A host reset in any cycle of a transfer that carries a clear
      - Every counter is cleared or none is. The clear takes place if the
-       core had registered the request before the host reset reached the
-       core end of the crossing, and is dropped otherwise. The transfer of
-       the default set that follows the release carries no request.
+       core loads the set by the first ``core_clk`` edge after
+       ``host_rst_n`` falls (section 6.1), and is dropped otherwise. The
+       transfer of the default set that follows the release carries no
+       request.
    * - A write of 1 to an ``IRQ_STAT`` bit in the ``host_clk`` cycle in
        which its event arrives
      - The event wins, and the bit stays set.
@@ -493,11 +502,12 @@ gives the same results.
    * - An access to a status or counter register while the core is in
        reset
      - Not acknowledged until the host end of the crossings has left reset.
-       A read is then answered from a snapshot taken after the release. A
-       read whose snapshot was taken before the host end saw the reset
-       (section 6.1) completes with that snapshot, which holds the value
-       before the reset or, taken in the cycle in which the reset falls,
-       bits of the value before it and of zero.
+       A read whose snapshot the core sent by the first ``core_clk`` edge
+       after ``core_rst_n`` fell completes with that snapshot, which holds
+       the value before the reset (section 6.1). Every other read, one
+       presented in the first ``host_clk`` cycles of the reset included, is
+       answered from a snapshot taken after the release, which holds what
+       was counted since the release.
    * - An access to a host-domain register while the core is in reset
      - Acknowledged. A configuration written during the reset is sent to
        the core after its release.
