@@ -1937,6 +1937,111 @@ module winterset_tb;
     phase_result("host_reset: ECO-3 every counter cleared or none, and the first access after each host reset", start);
   endtask
 
+  // Host reset while a configuration transfer is in the core's
+  // synchronizer, in 1 ns steps from the first to the third core edge after
+  // the host edge that follows the write's acknowledge. The held set and
+  // the written one both have CTRL.enable set, so smp_ready must stay high
+  // until the host domain has left the reset, because the default set
+  // cannot be sent before that.
+  task automatic transfer_host_reset();
+    logic [7:0]  addresses [0:2];
+    logic [31:0] values    [0:2];
+    logic [31:0] unused;
+    real         at;
+    real         acknowledged;
+    real         first_edge;
+    real         reset_at;
+    real         length;
+    real         released;
+    real         fall;
+    int          kind;
+    int          failures;
+    int          start;
+    start = errors;
+    failures = 0;
+    watchdog_cycles = core_cycle + 100000;
+    stall_watch = 1'b0;
+
+    // Both resets, no samples
+    step_off_edge();
+    pulse_resets(3, RESET_MIN_NS);
+    mirror_defaults();
+
+    // Timed writes: CTRL with enable, with enable and a clear, and CORR_CFG
+    addresses = '{ADDR_CTRL, ADDR_CTRL, ADDR_CORR_CFG};
+    values    = '{CTRL_MASK, CTRL_MASK | CTRL_CLEAR, CORR_CFG_RESET ^ 32'h00000001};
+
+    for (int offset = 0; offset < 15; offset++) begin
+      kind   = offset % 2 == 0 ? 0 : 1 + (offset / 2) % 2;
+      length = RESET_MIN_NS + 10.0 * (offset % 3);
+
+      // Core running with the enabling set
+      reg_write_word(ADDR_CTRL, CTRL_MASK);
+
+      // One more transfer on odd points, so that a toggled request meets
+      // the reset at both levels
+      if (kind != 0) begin
+        reg_write_word(ADDR_LANE_CFG, LANE_CFG_RESET);
+      end
+
+      wait_running(1'b1, "before a host reset in a transfer");
+      for (int cycles = 0; cycles < 100 && smp_ready !== 1'b1; cycles++) begin
+        @(posedge core_clk);
+      end
+      if (smp_ready !== 1'b1) begin
+        error($sformatf("host reset %0d in a transfer: smp_ready low before the write", offset));
+      end
+
+      // Timed write and host reset
+      fall = ready_fall;
+      at = phase_edge($realtime + 2.0 * HOST_PERIOD_NS);
+      fork
+        begin
+          present_at(at, 1'b1, addresses[kind], values[kind], unused);
+          host_idle();
+        end
+        begin
+          @(posedge reg_ack);
+          acknowledged = $realtime;
+          until_time(acknowledged + HOST_PERIOD_NS + 0.1);
+          @(posedge core_clk);
+          first_edge = $realtime;
+
+          // The 0.7 ns keeps every reset edge off the clock edges at
+          // both core periods.
+          reset_at = first_edge + 0.7 + offset;
+          until_time(reset_at);
+          assert_resets(2);
+          reg_req = 1'b0;
+          #(length * 1ns);
+          release_resets(2);
+          released = $realtime;
+          repeat (2) @(posedge host_clk);
+        end
+      join
+
+      // smp_ready high up to the host domain's release
+      if (ready_fall != fall || smp_ready !== 1'b1) begin
+        failures = failures + 1;
+        error($sformatf("host reset %0.1f ns after the first core edge of the transfer (%0.1f ns after the host edge that follows the acknowledge) of a write of 0x%08x to 0x%02x: smp_ready low from %0.1f ns, %0.1f ns after host_rst_n fell at %0.1f ns, before its release at %0.1f ns",
+                        reset_at - first_edge, reset_at - acknowledged - HOST_PERIOD_NS, values[kind], addresses[kind],
+                        ready_fall, ready_fall - reset_at, reset_at, released));
+      end
+
+      // Default set after the release
+      mirror_defaults();
+      expect_ctrl(32'h0, "after a host reset in a transfer");
+      wait_running(1'b0, "after a host reset in a transfer");
+      @(posedge core_clk);
+      if (smp_ready !== 1'b0) begin
+        error($sformatf("host reset %0d in a transfer: smp_ready high with the default configuration", offset));
+      end
+    end
+    $display("host_reset: case A, host reset at 15 points from the first to the third core edge of a configuration transfer, smp_ready fell early at %0d",
+             failures);
+    phase_result("host_reset: case A smp_ready kept high through a host reset in a configuration transfer", start);
+  endtask
+
   // ==========================================================================
   // CTRL fields
   // ==========================================================================
@@ -2786,6 +2891,7 @@ module winterset_tb;
     end
     $display("host_reset: counter reads cut by the host reset at 8 points");
     clear_host_reset();
+    transfer_host_reset();
   endtask
 
   // Samples to just past the first record's burst
