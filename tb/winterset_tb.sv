@@ -1857,11 +1857,11 @@ module winterset_tb;
 
   // ECO-3 host reset in each core cycle of a clear transfer. The write also
   // clears CTRL.enable, so smp_ready shows whether the core loaded the set
-  // before the host reset reached it. Every counter must then be cleared
-  // if it did and none if it did not, and the default set that follows the
-  // release must clear nothing. The simulation has no wire delays, so it
-  // cannot show a mixture that a strobe cut by the reset between its
-  // buffers would leave.
+  // by the first core edge after the host reset pin fell. Every counter
+  // must then be cleared if it did and none if it did not, and the default
+  // set that follows the release must clear nothing. The simulation has no
+  // wire delays, so it cannot show a mixture that a strobe cut by the reset
+  // between its buffers would leave.
   task automatic clear_host_reset();
     logic [31:0] data;
     logic [31:0] unused;
@@ -1873,6 +1873,7 @@ module winterset_tb;
     real         at;
     real         fall;
     real         reset_at;
+    real         first_edge;
     int          outcomes [0:1];
     int          start;
     start = errors;
@@ -1912,7 +1913,11 @@ module winterset_tb;
       if (!done || data !== 32'h0) begin
         error($sformatf("host reset at %0d: first access after it reads CTRL 0x%08x, done %0d", offset, data, done));
       end
-      loaded = ready_fall != fall && ready_fall - 2.0 * core_period_ns < reset_at;
+
+      // The first core edge after the pin is found on the grid of
+      // ready_fall, because at 7.5 ns the phase edges move against core_clk.
+      first_edge = ready_fall + core_period_ns * $ceil((reset_at - ready_fall) / core_period_ns);
+      loaded = ready_fall != fall && ready_fall - 2.0 * core_period_ns <= first_edge;
       wait_running(1'b0, "after the host reset");
       repeat (SNAPSHOT_WAIT) @(posedge host_clk);
       read_counters();
@@ -1923,14 +1928,14 @@ module winterset_tb;
         kept = kept && counter_now[i] == earlier[i];
       end
       if (!(loaded ? cleared : kept)) begin
-        error($sformatf("host reset %0d cycles into a clear transfer, load %0s it: SEGMENTS %0d of %0d, CAND_QUEUED %0d of %0d, BYPASS_L1P2 %0d of %0d",
-                        offset, loaded ? "before" : "not before", counter_now[0], earlier[0],
+        error($sformatf("host reset %0d cycles into a clear transfer, load %0s the first core edge after it: SEGMENTS %0d of %0d, CAND_QUEUED %0d of %0d, BYPASS_L1P2 %0d of %0d",
+                        offset, loaded ? "at or before" : "after", counter_now[0], earlier[0],
                         counter_now[2], earlier[2], counter_now[13], earlier[13]));
       end
       expect_ctrl(32'h0, "after the host reset in a clear transfer");
       outcomes[loaded] = outcomes[loaded] + 1;
     end
-    $display("host_reset: ECO-3 %0d clears loaded before the host reset, %0d dropped", outcomes[1], outcomes[0]);
+    $display("host_reset: ECO-3 %0d clears loaded by the first core edge after the host reset, %0d dropped", outcomes[1], outcomes[0]);
     if (outcomes[0] == 0 || outcomes[1] == 0) begin
       error("host resets did not fall both before and after the load cycle");
     end
