@@ -293,7 +293,7 @@ the reset.
      - serious
      - A host reset falls while a configuration transfer is in the core's synchronizer. The host set was cleared at once, and the core's load term only at the second ``core_clk`` edge after the pin, so the copy loaded the reset values with ``enable`` clear and ``smp_ready`` fell while the host reset was low. In silicon a pin that falls at the load edge left a mix of the written set and the reset values in the copy, and in the clear register.
      - Two stages follow the host set while no transfer is seen, so a load takes the set as it was on the edge before the request toggle was synchronized, and the core loads only if the edge before the load has not seen the host reset. The copy keeps the old set or takes the written one whole, and the clear rides on it (interface specification, sections 6.1 and 7).
-     - ``host_reset``: host resets that meet a transfer in the core's synchronizer, where ``smp_ready`` fell on release 2.1's RTL and stays high on release 2.2's; ECO-3 in the same run judges each clear against the first ``core_clk`` edge after the pin
+     - ``host_reset`` (``transfer_host_reset``): a host reset alone at 15 points from the first to the third ``core_clk`` edge of a transfer of ``CTRL``, ``CTRL`` with a clear, or ``CORR_CFG``, where ``smp_ready`` fell at every point on release 2.1's RTL and stays high on release 2.2's at 8.0 ns and 7.5 ns; ECO-3 in the same run expects each clear whose load edge is by the first ``core_clk`` edge after the pin
    * - RS-2
      - serious
      - A core reset falls at the edge at which a set of interrupt causes is sent. The request and its bits, which the core reset leaves running, took their enable and data from the pending causes and the event strobes, which it clears at once, so the request could toggle while some bits kept the set sent before, and ``IRQ_STAT`` could take bits of events that did not occur or lose some that did.

@@ -222,7 +222,7 @@ listed read zero and ignore writes.
 ===========  =====  =============  ======  ==========  ==============================================
 Register     Bits   Field          Access  Reset       Meaning
 ===========  =====  =============  ======  ==========  ==============================================
-ID           31:0   id             RO      0x57530002  block identifier, releases 1.2 to 2.1
+ID           31:0   id             RO      0x57530002  block identifier, releases 1.2 to 2.2
 CTRL         0      enable         RW      0           the core accepts samples
 CTRL         1      clear          WO      0           1 asks for a clear of every counter; reads 0
 CTRL         2      clear_pending  RO      0           a clear request is held and not yet acknowledged

@@ -11,7 +11,7 @@ Winterset-BSD burst detector, block
 
 Winterset-BSD finds and demodulates AIS GMSK bursts in channelized sample
 segments. It is one flat IHP SG13G2 hard macro clocked by ``core_clk`` at
-125 MHz, or at 133 MHz in the faster grade of releases 2.0 and 2.1, with a register
+125 MHz, or at 133 MHz in the faster grade of releases 2.0 to 2.2, with a register
 port on the asynchronous ``host_clk`` at 50 MHz.
 Samples enter at one per cycle, a differential correlator searches them for
 the training sequence and start flag over 32 Doppler hypotheses, and a pool
@@ -408,7 +408,7 @@ Configuration is specified in the interface document, section 5.2.
 
 The registers are specified in the interface document, section 5. The
 counter clear of its section 5.4 loads every counter of section 5.3 with
-the increment of the clear cycle. Releases 1.2, 2.0 and 2.1 (``ID``
+the increment of the clear cycle. Releases 1.2 to 2.2 (``ID``
 0x57530002) have it. The counters of release 1.0 and 1.1 (``ID``
 0x57530001) are cleared by the core reset alone.
 
