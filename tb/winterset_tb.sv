@@ -2486,6 +2486,201 @@ module winterset_tb;
   endtask
 
   // ==========================================================================
+  // Interrupt causes against a core reset
+  // ==========================================================================
+
+  // Two early ends are counted in consecutive cycles, and the core reset
+  // falls 1 ns after the second. The first set is sent by the first core
+  // edge after the pin falls, and the second cause waits behind its
+  // handshake, so the reset must lose it.
+  //
+  // A cause that the reset kept would be taken once the acknowledge of the
+  // first set had crossed back, two core edges after IRQ_STAT is set, and
+  // sent two edges later, which the reset no longer blocks from the core's
+  // release on. The case is reached only where IRQ_STAT is set less than
+  // four core cycles before the core leaves reset, in one or a few phases
+  // of the two clocks, so the pair is placed at eight successive core
+  // edges. PAIR_ALIGN_NS is a whole number of host and core periods at
+  // 8.0 ns and at 7.5 ns, so the phases are the same in every run.
+  localparam logic [31:0] IRQ_EARLY_END = 32'h00000002;
+  localparam int          PAIR_PHASES   = 8;
+  localparam real         PAIR_ALIGN_NS = 120.0;
+  localparam int          IRQ_LIMIT     = 20;
+
+  int pair_tag = 0;
+
+  function automatic bit same_time(input real first, input real second);
+    return first - second < 0.01 && second - first < 0.01;
+  endfunction
+
+  function automatic real core_edge_after(input real at);
+    return core_period_ns * ($ceil(at / core_period_ns - 0.5) + 0.5);
+  endfunction
+
+  function automatic logic [27:0] pair_sample();
+    pair_tag = pair_tag + 1;
+    return {12'(12'hC00 + pair_tag), 16'h0};
+  endfunction
+
+  // reg_irq at the host falling edges until it reads level
+  task automatic wait_irq(input logic level, output bit seen, output real at);
+    seen = 1'b0;
+    at = 0.0;
+    for (int c = 0; c < IRQ_LIMIT && !seen; c++) begin
+      @(negedge host_clk);
+      if (reg_irq === level) begin
+        seen = 1'b1;
+        at = $realtime;
+      end
+    end
+  endtask
+
+  // W1C of the early-end bit presented at once, at a host falling edge.
+  // cleared is the edge at which the block raises reg_ack.
+  task automatic clear_early_end(output real cleared);
+    logic [31:0] unused;
+    bit          done;
+    cleared = $realtime + 0.5 * HOST_PERIOD_NS;
+    access_now(1'b1, ADDR_IRQ_STAT, IRQ_EARLY_END, unused, done);
+    host_idle();
+    if (!done) begin
+      error("W1C of the early-end bit not acknowledged");
+    end
+  endtask
+
+  // Samples with new tags moved at the core edges planned and planned + P,
+  // behind a segment of one sample and with IRQ_STAT clear
+  task automatic early_end_pair(input int phase, input string what, output real planned, output bit placed);
+    real first_moved;
+    real second_moved;
+    real base;
+
+    // Segment to cut short
+    stim_mem[feed_next] = pair_sample();
+    feed_on = 1'b1;
+    feed_end = feed_next + 1;
+    repeat (SETTLE_SHORT) @(posedge core_clk);
+    if (feed_next != feed_end) begin
+      error($sformatf("%s: sample before the early ends not taken, smp_ready %b", what, smp_ready));
+    end
+    repeat (SNAPSHOT_WAIT) @(posedge host_clk);
+    reg_write_word(ADDR_IRQ_STAT, IRQ_MASK);
+    expect_reg(ADDR_IRQ_STAT, '0, IRQ_MASK, $sformatf("%s, before the early ends", what));
+
+    // Pair
+    stim_mem[feed_next]     = pair_sample();
+    stim_mem[feed_next + 1] = pair_sample();
+    base = PAIR_ALIGN_NS * $ceil(($realtime + 100.0) / PAIR_ALIGN_NS);
+    planned = core_edge_after(base + phase * core_period_ns);
+    until_time(planned - 1.5 * core_period_ns - 1.0);
+    @(negedge core_clk);
+    feed_end = feed_next + 2;
+    until_time(planned + 0.5 * core_period_ns);
+    first_moved = sample_moved;
+    until_time(planned + 1.5 * core_period_ns);
+    second_moved = sample_moved;
+    placed = same_time(first_moved, planned) && same_time(second_moved, planned + core_period_ns);
+    if (!placed) begin
+      error($sformatf("%s: samples with new tags moved at %0.1f and %0.1f ns, planned at %0.1f and %0.1f ns",
+                      what, first_moved, second_moved, planned, planned + core_period_ns));
+    end
+  endtask
+
+  task automatic interrupt_core_reset();
+    logic [31:0] data;
+    logic [31:0] saved;
+    string       what;
+    bit          seen;
+    bit          placed;
+    real         planned;
+    real         first_set;
+    real         second_set;
+    real         cleared;
+    real         fell;
+    real         left_reset;
+    real         lead;
+    real         apart;
+    real         low_at;
+    int          reached;
+    int          start;
+    start = errors;
+    saved = mirror_irq_en;
+    reached = 0;
+    watchdog_cycles = core_cycle + 100000;
+    $display("core_reset: early end pending at a core reset, pair at %0d successive core edges", PAIR_PHASES);
+    reg_write_word(ADDR_IRQ_EN, IRQ_EARLY_END);
+
+    for (int phase = 0; phase < PAIR_PHASES; phase++) begin
+      what = $sformatf("early end pending at a core reset, phase %0d", phase);
+
+      // Without a reset, the second early end comes in a set of its own
+      early_end_pair(phase, what, planned, placed);
+      wait_irq(1'b1, seen, first_set);
+      if (!seen) begin
+        error($sformatf("%s: first early end not in IRQ_STAT without a reset", what));
+      end
+      clear_early_end(cleared);
+      wait_irq(1'b0, seen, low_at);
+      if (!seen) begin
+        error($sformatf("%s: reg_irq still high after the W1C of the first early end", what));
+      end
+      wait_irq(1'b1, seen, second_set);
+      if (!seen) begin
+        error($sformatf("%s: second early end not set again after the W1C of the first without a reset", what));
+      end
+      apart = second_set - first_set;
+      clear_early_end(cleared);
+      expect_reg(ADDR_IRQ_STAT, '0, IRQ_MASK, $sformatf("%s, after the pair without a reset", what));
+
+      // Reset 1 ns after the second early end is counted
+      early_end_pair(phase, what, planned, placed);
+      fell = planned + 2.0 * core_period_ns + 1.0;
+      until_time(fell);
+      left_reset = core_edge_after(fell + RESET_MIN_NS) + core_period_ns;
+      seen = 1'b0;
+      fork
+        pulse_resets(1, RESET_MIN_NS);
+        begin
+          wait_irq(1'b1, seen, first_set);
+          if (seen) begin
+            clear_early_end(cleared);
+          end
+        end
+      join
+      first_set = first_set - 1.5 * HOST_PERIOD_NS;
+      if (!seen) begin
+        error($sformatf("%s: the set sent by the first core edge after the reset fell did not reach IRQ_STAT", what));
+      end
+      lead = left_reset - first_set;
+      if (placed && seen && first_set > fell && lead < 4.0 * core_period_ns) begin
+        reached = reached + 1;
+      end
+
+      // IRQ_STAT after the release
+      wait_running(1'b1, what);
+      repeat (SNAPSHOT_WAIT) @(posedge host_clk);
+      reg_read_word(ADDR_IRQ_STAT, data);
+      if ((data & IRQ_MASK) !== '0) begin
+        error($sformatf("%s: IRQ_STAT reads 0x%0x after the release, expected 0: an early end counted before the core reset and not yet sent was set after it",
+                        what, data));
+      end
+      if (reg_irq !== 1'b0) begin
+        error($sformatf("%s: reg_irq high after the release, with the first set's bit cleared", what));
+      end
+      $display("core_reset: phase %0d, early ends counted in the cycles after %0.1f and %0.1f ns, core reset at %0.1f ns; without the reset the second is set %0.1f ns after the first, in a set of its own; the first set reaches IRQ_STAT at %0.1f ns, %0.1f ns before the core leaves reset, W1C at %0.1f ns, IRQ_STAT 0x%0x after the release",
+               phase, planned, planned + core_period_ns, fell, apart, first_set, lead, cleared, data & IRQ_MASK);
+    end
+
+    $display("core_reset: in %0d of %0d phases the first set reached IRQ_STAT less than four core cycles before the core left reset",
+             reached, PAIR_PHASES);
+    if (reached == 0) begin
+      error("no phase set the first set in IRQ_STAT late enough that a cause kept over the core reset would be sent after it");
+    end
+    reg_write_word(ADDR_IRQ_EN, saved);
+    phase_result("core_reset: early end not yet sent lost in the core reset", start);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -2809,6 +3004,7 @@ module winterset_tb;
     start_streams(sample_total, word_total);
     finish_case("core_reset");
     clear_core_reset();
+    interrupt_core_reset();
   endtask
 
   task automatic test_host_reset();
