@@ -16,6 +16,7 @@ module host_regs
   input  logic                  core_rst_edge_n,
   input  logic                  core_rst_seen_n,
   input  logic                  host_rst_seen_n,
+  input  logic                  scan_en,
 
   input  logic                  reg_req,
   output logic                  reg_ack,
@@ -115,6 +116,7 @@ module host_regs
     .send_rst_n     (core_send_rst_n),
     .core_seen_n    (core_rst_seen_n),
     .host_seen_n    (host_rst_seen_n),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_enable     (cfg_enable),
     .cfg_corr       (cfg_corr),

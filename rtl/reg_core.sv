@@ -15,6 +15,7 @@ module reg_core
   input  logic                  send_rst_n,
   input  logic                  core_seen_n,
   input  logic                  host_seen_n,
+  input  logic                  scan_en,
 
   input  logic                  cfg_req,
   input  logic                  cfg_enable,
@@ -226,14 +227,35 @@ module reg_core
     count_inc[CNT_BUBBLES]     = ev_bubble;
   end
 
+  // A counter of single events runs on a clock gated by its event and the
+  // clear, so that it is clocked only in the cycles in which it changes.
   for (genvar k = 0; k < EVENT_COUNTERS; k++) begin : g_event
     logic [COUNTER_W-1:0] value;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= '0;
-      end else begin
-        value <= clear_q ? COUNTER_W'(count_inc[k]) : value + COUNTER_W'(count_inc[k]);
+    if (k == CNT_BUBBLES) begin : g_free
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= clear_q ? COUNTER_W'(count_inc[k]) : value + COUNTER_W'(count_inc[k]);
+        end
+      end
+    end else begin : g_gated
+      logic gclk;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .en      (clear_q | count_inc[k][0]),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= clear_q ? COUNTER_W'(count_inc[k][0]) : value + 1'b1;
+        end
       end
     end
 
@@ -246,12 +268,20 @@ module reg_core
       localparam int K = EVENT_COUNTERS + 3 * l + p;
       if (l < LANES && p < P) begin : g_count
         logic [COUNTER_W-1:0] value;
+        logic                 gclk;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        clock_gate u_gate (
+          .clk     (clk),
+          .en      (clear_q | byp_hit[l*P + p]),
+          .test_en (scan_en),
+          .gclk    (gclk)
+        );
+
+        always_ff @(posedge gclk or negedge rst_n) begin
           if (!rst_n) begin
             value <= '0;
           end else begin
-            value <= clear_q ? COUNTER_W'(byp_hit[l*P + p]) : value + COUNTER_W'(byp_hit[l*P + p]);
+            value <= clear_q ? COUNTER_W'(byp_hit[l*P + p]) : value + 1'b1;
           end
         end
 
@@ -289,18 +319,30 @@ module reg_core
   logic                  snap_take;
   logic [1:0]            snap_wait_q;
   logic [REG_DATA_W-1:0] snap_stage_q;
+  logic                  snap_gclk;
 
   assign snap_take = (snap_req_sync != snap_ack) & ~(|snap_wait_q);
 
   always_ff @(posedge clk or negedge send_rst_n) begin
     if (!send_rst_n) begin
-      snap_wait_q  <= '0;
-      snap_stage_q <= '0;
+      snap_wait_q <= '0;
     end else begin
       snap_wait_q <= {snap_wait_q[0], snap_take};
-      if (snap_take) begin
-        snap_stage_q <= snap_value;
-      end
+    end
+  end
+
+  clock_gate u_snap_gate (
+    .clk     (clk),
+    .en      (snap_take),
+    .test_en (scan_en),
+    .gclk    (snap_gclk)
+  );
+
+  always_ff @(posedge snap_gclk or negedge send_rst_n) begin
+    if (!send_rst_n) begin
+      snap_stage_q <= '0;
+    end else begin
+      snap_stage_q <= snap_value;
     end
   end
 

@@ -444,6 +444,7 @@ module winterset
     .core_rst_edge_n (core_rst_edge_n),
     .core_rst_seen_n (core_rst_seen_n),
     .host_rst_seen_n (host_rst_seen_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
     .reg_write       (reg_write),

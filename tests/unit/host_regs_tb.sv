@@ -39,6 +39,7 @@ module host_regs_tb;
   logic        core_rst_edge_n;
   logic        core_rst_seen_n;
   logic        host_rst_seen_n;
+  logic        scan_en = 1'b0;
 
   logic        run;
   logic [7:0]  thresh;
