@@ -347,3 +347,33 @@ otherwise. Each run has a record in this folder.
      - 0 in all six decks
      -
      - extra-drc-07.rst
+   * - mend-01
+     - e348cad
+     - the reset path mend's layout in the work tree at 8 threads, sign-off at 8.0 ns: ``drc`` and ``lvs`` could not run without a GDS, and every other check passed but ``goals`` (``power_mw`` 190.64 mW, over 190.0) and ``record``; mutant 25 (``core_rst_edge_n`` stuck at 1) survived
+     - +0.225 at 7.5 ns (layout gate), +0.726 at 8.0 ns
+     - 0
+     - +0.051
+     -
+     - 0 router markers
+     - 2,861,846 cells
+     - release-2.2.rst
+   * - mend-02
+     - 35bc45c
+     - the same with the single-event counters and the snapshot stage on gated clocks, ``--only power,goals,clocks,slack,crossings`` at 8.0 ns: power 187.90 mW, slack 36 of 36, clocks 16 of 16, crossings 7 of 7; layout identical to release-2.2's
+     - +0.241 at 7.5 ns (layout gate), +0.741 at 8.0 ns
+     - 0
+     - +0.051
+     -
+     - 0 router markers
+     - 2,870,421 cells
+     - release-2.2.rst
+   * - release-2.2
+     - 35bc45c
+     - ``make signoff`` on a clean clone: SIGNOFF PASS winterset (8.0 ns, 29 passed), SIGNOFF OPEN winterset-133 (25 passed, open on the ``backpressure`` and ``core_reset`` runs' pending rows); project checks passed; skew over every sink 0.570 ns
+     - +0.241 at 7.5 ns (+0.741 at 8.0 ns)
+     - 0
+     - +0.051
+     -
+     - 0
+     - 2,870,421 cells, 61.09% routed
+     - release-2.2.rst
