@@ -44,7 +44,7 @@ Gated trees     each ``sg13g2_slgcp_1`` of the netlist at the centroid of
                 its registers, driving a tree of its own
 ==============  ==========================================================
 
-The netlist has 127 clock gates driving 8 to 2,299 registers each, 14,396
+The netlist has 141 clock gates driving 8 to 2,299 registers each, 14,844
 in all. Each gate is moved to the centroid of its registers and drives a
 tree of its own, which the tree builder makes with an ``sg13g2_buf_8`` at
 the root and ``sg13g2_buf_4`` or ``sg13g2_buf_8`` cells below it, at a slew
@@ -183,7 +183,7 @@ sign-off reads it.
 ==========
 
 The figures below are those of the routed design of the release run
-release-2.1 (die 3,060 um by 2,354 um), measured by ``make clock-report``
+release-2.2 (die 3,060 um by 2,354 um), measured by ``make clock-report``
 on the final DEF with each corner's extracted parasitics. They are the
 same in both modes, since the modes differ only in period and case
 analysis of the test pins.
@@ -191,26 +191,26 @@ analysis of the test pins.
 ==================================  ========  ========  ========  =========
 Figure (ns)                         Slow      Typical   Fast      Limit
 ==================================  ========  ========  ========  =========
-``core_clk`` insertion delay        2.928     1.826     1.226     3.0
-``core_clk`` skew, every sink       0.477     0.279     0.173     0.6
-``core_clk`` skew, registers alone  0.388     0.217     0.144
-Trunk, pin to tap (late)            0.897     0.576     0.398     1.2
-Sample-port registers from mean     -0.133    -0.069    +0.036    0.3
-Result-port registers from mean     -0.063    -0.019    +0.019    0.3
-Earliest SRAM clock from mean       -0.255    -0.161    -0.093
-Latest SRAM clock from mean         -0.123    -0.071    -0.020
-``host_clk`` insertion delay        0.497     0.315     0.214
-Worst slew at a register clock pin  0.144     0.089     0.056
+``core_clk`` insertion delay        2.908     1.813     1.196     3.0
+``core_clk`` skew, every sink       0.570     0.321     0.183     0.6
+``core_clk`` skew, registers alone  0.498     0.290     0.172
+Trunk, pin to tap (late)            0.895     0.578     0.401     1.2
+Sample-port registers from mean     -0.228    -0.142    -0.086    0.3
+Result-port registers from mean     -0.028    -0.012    +0.006    0.3
+Earliest SRAM clock from mean       -0.304    -0.173    -0.102
+Latest SRAM clock from mean         -0.041    -0.021    -0.003
+``host_clk`` insertion delay        0.576     0.362     0.243
+Worst slew at a register clock pin  0.130     0.081     0.052
 ==================================  ========  ========  ========  =========
 
-The trunk takes 0.90 ns of its 1.2 ns, and the insertion delay is 0.07 ns
-under its limit. The earliest sink is an SRAM clock (bank 1), held by the
-floor of section 6, and the latest a context entry's register behind its
-gate, so the skew over every sink is 0.12 ns under its limit. Release
-2.0's clock report gave 0.568 ns over the registers and 1.060 ns over
-every sink (run skew-01). The constraints set no clock-path slew limit, so
-the slew figures are reported only. The sign-off's own skew figure
-(``clock_skew_ns``) was 0.404 ns.
+The trunk takes 0.90 ns of its 1.2 ns, and the insertion delay is 0.09 ns
+under its limit. The earliest sink is an SRAM clock (bank 7), 0.17 ns
+earlier than the floor of section 6, and the latest a context entry's
+register behind its gate, so the skew over every sink is 0.03 ns under its
+limit. Release 2.1's routed layout gave 0.477 ns, with its earliest SRAM
+clock on the floor. The constraints set no clock-path slew limit, so the
+slew figures are reported only. The sign-off's own skew figure
+(``clock_skew_ns``) was 0.544 ns.
 
 6. Early SRAM clocks
 ====================
@@ -227,10 +227,11 @@ planned offset of 0.45 ns (``sram_clock_offset``).
 No SRAM clock may arrive earlier than the latest register less 0.40 ns
 (``sram_skew_room``), so that the skew over every sink stays within its
 limit, and where that floor is later than the capture registers' mean less
-the planned offset, the floor is the target. Routed, the latest register
-came 0.06 ns later and the earliest SRAM clock 0.04 ns earlier than the
-estimate had them, and the skew over every sink was 0.477 ns (run
-skew-01). The requirements ask for 125 MHz, where a read has
+the planned offset, the floor is the target. In release run release-2.2
+the latest register came 0.01 ns later routed than the estimate had it
+(2.769 ns against 2.757 ns) and the earliest SRAM clock, bank 7's,
+0.12 ns earlier (2.199 ns against 2.324 ns), and the skew over every sink
+was 0.570 ns. The requirements ask for 125 MHz, where a read has
 0.5 ns more, so the skew limit comes before the planned offset.
 
 The offset is built after the trees and the branch padding, from the
@@ -245,7 +246,7 @@ left. For the banks the point is the channel root's feed, or a net between
 its pad cells, so the pad cells delay only the capture side. The result
 rings split inside the tap's tree.
 
-The offsets of the routed layout of release run release-2.1 are listed
+The offsets of the routed layout of release run release-2.2 are listed
 below, from ``scripts/sram_clocks.tcl`` on the final DEF with each corner's
 extracted parasitics at 7.5 ns. The offset is the capture registers' late
 mean less the macro's late arrival. Both branches are late delays from the
@@ -256,36 +257,38 @@ library's.
 SRAM       Common point          Offset  SRAM     Capture  Read    Access  Setup
                                  (ns)    branch   branch   slack
 =========  ====================  ======  =======  =======  ======  ======  =====
-bank 0     channel 0, pad 4      0.259   0.422    0.668    0.339   6.780   0.323
-bank 1     channel 0, pad 3      0.343   0.532    0.865    0.405   6.782   0.323
-bank 2     channel 1, pad 3      0.245   0.563    0.792    0.315   6.778   0.320
-bank 3     channel 1, pad 3      0.254   0.556    0.794    0.327   6.776   0.319
-bank 4     channel 2 root        0.207   0.378    0.579    0.301   6.780   0.325
-bank 5     channel 2 root        0.203   0.382    0.583    0.298   6.782   0.325
-bank 6     channel 3, pad 1      0.234   0.550    0.779    0.314   6.780   0.320
-bank 7     channel 3, pad 1      0.250   0.536    0.779    0.332   6.777   0.320
-ring 0     tap tree, leaf 2      0.113   1.252    1.355    0.172   6.742   0.320
-ring 1     tap tree, level 7     0.259   0.239    0.474    0.392   6.737   0.320
+bank 0     channel 0, pad 3      0.416   0.398    0.802    0.484   6.782   0.321
+bank 1     channel 0, pad 2      0.421   0.560    0.976    0.478   6.781   0.324
+bank 2     channel 1 root        0.224   0.559    0.779    0.303   6.781   0.321
+bank 3     channel 1 root        0.229   0.555    0.776    0.304   6.781   0.322
+bank 4     channel 2, pad 1      0.256   0.544    0.792    0.333   6.779   0.321
+bank 5     channel 2, pad 1      0.252   0.547    0.795    0.331   6.780   0.322
+bank 6     spine 3               0.316   1.117    1.426    0.329   6.780   0.324
+bank 7     spine 3               0.327   1.105    1.426    0.345   6.777   0.324
+ring 0     tap tree, root        0.194   1.339    1.525    0.241   6.737   0.323
+ring 1     tap tree, level 6     0.244   0.255    0.492    0.388   6.742   0.321
 =========  ====================  ======  =======  =======  ======  ======  =====
 
-Every macro's target was the floor, so the offsets follow the capture
-registers' place against the latest register rather than the planned
-0.45 ns. Outside the common part each read sees the late derate on the
-SRAM branch and the early one on the capture branch, and the reads keep
-0.17 ns to 0.41 ns of slack at 7.5 ns, 0.5 ns more at 8.0 ns. Ring 0's
-branch leaves the tap's tree at a leaf net seven levels above its capture
-registers and is the longest, 1.25 ns through eight cells, so its offset
-and slack are the smallest.
+Every macro's target was the floor, 2.357 ns by the estimate, so the
+offsets follow the capture registers' place against the latest register
+rather than the planned 0.45 ns. Outside the common part each read sees the
+late derate on the SRAM branch and the early one on the capture branch,
+and the reads keep 0.24 ns to 0.48 ns of slack at 7.5 ns, 0.5 ns more at
+8.0 ns. Ring 0's branch leaves the tap's tree at its root, nine levels
+above its capture registers, and is the longest, 1.34 ns through nine
+cells, so its offset and slack are the smallest. Routed, the banks 6 and 7
+came 0.12 ns earlier than the estimate had them (clock report), which sets
+the skew over every sink (section 5).
 
-At the fast corner the offsets are 0.07 ns to 0.14 ns, since every delay
-scales down, and the reads have 4.67 ns to 4.75 ns of slack. The capture
-registers' hold slack is at least 2.09 ns.
+At the fast corner the offsets are 0.08 ns to 0.18 ns, since every delay
+scales down, and the reads have 4.67 ns to 4.78 ns of slack. The capture
+registers' hold slack is at least 2.05 ns.
 
 The earlier clock costs the SRAM inputs the same time on setup and gives
 it them on hold. At the slow corner the least setup slack into an SRAM
-input is 5.17 ns (ring 1, ``A_WEN``), and the least hold slack 0.24 ns
-(ring 0, ``A_BM[29]``). At the fast corner they are 6.49 ns (ring 0,
-``A_MEN``) and 0.08 ns (bank 1, ``A_WEN``).
+input is 4.49 ns (ring 1, ``A_MEN``), and the least hold slack 0.28 ns
+(bank 0, ``A_DIN[25]``). At the fast corner they are 6.20 ns (ring 1,
+``A_MEN``) and 0.07 ns (bank 2, ``A_ADDR[3]``).
 
 7. Clock wire estimate
 ======================
