@@ -298,7 +298,7 @@ the reset.
      - serious
      - A core reset falls at the edge at which a set of interrupt causes is sent. The request and its bits, which the core reset leaves running, took their enable and data from the pending causes and the event strobes, which it clears at once, so the request could toggle while some bits kept the set sent before, and ``IRQ_STAT`` could take bits of events that did not occur or lose some that did.
      - The set is taken into a stage that either reset clears at a ``core_clk`` edge, and sent two edges later unless the core reset was seen between them. A set that is stopped is lost with the causes not yet sent (interface specification, section 6.2).
-     - reading of ``rtl/reg_core.sv`` and ``rtl/reset_ctrl.sv``; ``crossings`` finds the interrupt bits still qualified by the synchronized toggle; the bench runs ``core_reset``, ``resets`` and ``regs`` pass with the bounds of interface section 5.2; ``slack`` times the stage, the seen register and the send
+     - reading of ``rtl/reg_core.sv`` and ``rtl/reset_ctrl.sv``; ``core_reset`` (``interrupt_core_reset``) shows from the ports that a cause not yet sent is lost in a core reset, and fails when the stage is kept through it; ``crossings`` 7 of 7 and ``slack`` 36 of 36 in run release-2.2; the bench runs ``core_reset``, ``resets`` and ``regs`` pass
    * - RS-3
      - serious
      - A core reset falls at the edge at which a snapshot is taken. The snapshot data, which the core reset leaves running, took the counters and ``STATUS``, which it clears at once, so a read could return some bits of the count and some of zero.
