@@ -55,7 +55,7 @@ RS-1   two core stages follow the host set while no       ``host_reset`` (``tran
                                                           before its release"); passes here at both periods
 RS-2   the interrupt set passes a stage that either       read from the RTL; ``core_reset``
        reset clears at a core edge and is sent two edges  (``interrupt_core_reset``, commit 1ea2396) shows
-       later unless the core reset was seen              that a cause not yet sent is lost in a core reset,
+       later unless the core reset was seen               that a cause not yet sent is lost in a core reset,
                                                           and fails on the mutant that keeps the stage
                                                           through it ("IRQ_STAT reads 0x2 after the
                                                           release, expected 0")
