@@ -182,4 +182,5 @@ at 8.0 ns on the same RTL and netlists.
 ==========
 
 Power was computed at the typical corner only. The kit's extra DRC rules
-were not part of this run (``extra_rules = false``).
+were not part of this run (``extra_rules = false``); they ran on its GDS
+afterwards (run extra-drc-08: 0 errors in all six decks).

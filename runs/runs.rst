@@ -377,3 +377,13 @@ otherwise. Each run has a record in this folder.
      - 0
      - 2,870,421 cells, 61.09% routed
      - release-2.2.rst
+   * - extra-drc-08
+     - 35bc45c
+     - the kit's extra DRC rules on release-2.2's GDS, ``--only drc`` with ``extra_rules = true``, beside the local CI run for 20 minutes and alone after: PASS, 7,154 s
+     -
+     -
+     -
+     -
+     - 0 in all six decks
+     -
+     - extra-drc-08.rst
