@@ -2,9 +2,9 @@
 .. extra-drc-08.rst  The kit's extra DRC rules on the 2.2 GDS
 .. ==========================================================================
 
-=================================================
+==================================================
 Run extra-drc-08: extra DRC rules, release 2.2 GDS
-=================================================
+==================================================
 
 1. Run
 ======
