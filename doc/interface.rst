@@ -420,10 +420,9 @@ Core register of the clear request      cleared                                k
 ``reg_ack``, ``reg_rdata``,             unaffected                             0
 ``reg_irq``
 Configuration handshake                 cleared at both ends                   cleared at both ends
-Snapshot and interrupt handshakes       kept, so a sent set of events or a     cleared at both ends
-                                        snapshot completes, and a snapshot
-                                        not yet sent is taken after the
-                                        release
+Snapshot and interrupt handshakes       kept, so a sent set of events          cleared at both ends
+                                        completes; a read is answered as
+                                        section 7 states
 Interrupt events not yet in             lost, unless the core sent them by     lost
 ``IRQ_STAT``                            the first ``core_clk`` edge after
                                         the pin fell
@@ -501,13 +500,11 @@ gives the same results.
        instant.
    * - An access to a status or counter register while the core is in
        reset
-     - Not acknowledged until the host end of the crossings has left reset.
-       A read whose snapshot the core sent by the first ``core_clk`` edge
-       after ``core_rst_n`` fell completes with that snapshot, which holds
-       the value before the reset (section 6.1). Every other read, one
-       presented in the first ``host_clk`` cycles of the reset included, is
-       answered from a snapshot taken after the release, which holds what
-       was counted since the release.
+     - A read acknowledged by the ``host_clk`` edge at which the host end
+       of the crossings enters the reset (section 6.1) holds the value
+       before the reset. Every other read is not acknowledged until that
+       end has left reset, and is then answered from a snapshot taken
+       after the release, which holds what was counted since the release.
    * - An access to a host-domain register while the core is in reset
      - Acknowledged. A configuration written during the reset is sent to
        the core after its release.
